@@ -35,7 +35,10 @@ module brayer_sram_256x32 (
   // Access multiplexer
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // Kept apart from the other wrappers' equal registers, so that each
+  // select is registered beside its own macro and not merged into one flop
+  // that drives the multiplexers of every SRAM across the die.
+  (* keep *) always_ff @(posedge clk) begin
     select_q <= bist_select;
   end
 
