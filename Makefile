@@ -92,7 +92,7 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/logs/times.txt
 endef
 
-.PHONY: synth floorplan pdn scan global-place scan-stitch detail-place cts hold global-route detail-route eco finish gds check-floorplan check-floorplan-fails check-placed check-placed-fails layout-image ci-flow clean-flow
+.PHONY: synth floorplan pdn scan global-place scan-stitch detail-place cts hold hold-shift global-route detail-route eco finish gds check-floorplan check-floorplan-fails check-placed check-placed-fails layout-image ci-flow clean-flow
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -103,6 +103,7 @@ scan-stitch: $(FLOW)/5_1_scan_stitch.odb
 detail-place: $(FLOW)/6_detail_place.odb
 cts: $(FLOW)/7_cts.odb
 hold: $(FLOW)/7_1_hold.odb
+hold-shift: $(FLOW)/7_2_hold_shift.odb
 global-route: $(FLOW)/8_global_route.odb
 detail-route: $(FLOW)/9_detail_route.odb
 eco: $(FLOW)/9_1_eco.odb
@@ -113,7 +114,7 @@ gds: $(FLOW)/final.gds
 # Synthesis (ORFS)
 # ------------------------------------------------------------------------------
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) flow/config.mk constraints/brayer_ilp_func.sdc constraints/brayer_ilp_common.sdc))
+$(eval $(call content_stamp,synth,$(RTL_FILES) flow/config.mk constraints/brayer_ilp_mbist.sdc constraints/brayer_ilp_common.sdc))
 $(FLOW)/1_synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(FLOW)/logs
 	@start=$$(date +%s); \
@@ -159,8 +160,12 @@ $(eval $(call content_stamp,hold,$(FLOW)/7_cts.odb flow/hold.tcl flow/common.tcl
 $(FLOW)/7_1_hold.odb: $(FLOW)/7_cts.odb $(STAMPS)/hold.sha
 	$(call run_stage,hold)
 
-$(eval $(call content_stamp,global_route,$(FLOW)/7_1_hold.odb flow/global_route.tcl flow/common.tcl $(SDC_FILES)))
-$(FLOW)/8_global_route.odb: $(FLOW)/7_1_hold.odb $(STAMPS)/global_route.sha
+$(eval $(call content_stamp,hold_shift,$(FLOW)/7_1_hold.odb flow/hold_shift.tcl flow/hold.tcl flow/common.tcl $(SDC_FILES)))
+$(FLOW)/7_2_hold_shift.odb: $(FLOW)/7_1_hold.odb $(STAMPS)/hold_shift.sha
+	$(call run_stage,hold_shift)
+
+$(eval $(call content_stamp,global_route,$(FLOW)/7_2_hold_shift.odb flow/global_route.tcl flow/common.tcl $(SDC_FILES)))
+$(FLOW)/8_global_route.odb: $(FLOW)/7_2_hold_shift.odb $(STAMPS)/global_route.sha
 	@mkdir -p $(FLOW)/reports
 	$(call run_stage,global_route)
 
@@ -169,8 +174,11 @@ $(FLOW)/9_detail_route.odb: $(FLOW)/8_global_route.odb $(STAMPS)/detail_route.sh
 	@mkdir -p $(FLOW)/reports
 	$(call run_stage,detail_route)
 
-$(eval $(call content_stamp,eco,$(FLOW)/9_detail_route.odb flow/eco.tcl flow/common.tcl $(SDC_FILES)))
+# Extraction drops the router's patches, so it runs in a session of its own and
+# the ECO reads its SPEF.
+$(eval $(call content_stamp,eco,$(FLOW)/9_detail_route.odb flow/eco_extract.tcl flow/eco.tcl flow/common.tcl $(SDC_FILES)))
 $(FLOW)/9_1_eco.odb: $(FLOW)/9_detail_route.odb $(STAMPS)/eco.sha
+	$(call run_stage,eco_extract)
 	$(call run_stage,eco)
 
 $(eval $(call content_stamp,finish,$(FLOW)/9_1_eco.odb flow/finish.tcl flow/common.tcl))
@@ -194,17 +202,25 @@ $(FLOW)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --reference-dir $(ROOT)/$(FLOW)
 
-$(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt
+# The stream reads a copy of the DEF without the router's short zero-extension
+# end points, which KLayout's reader would join into paths that lose metal
+# (scripts/def_for_stream.py); a join that is still reported fails the stage.
+$(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt scripts/def_for_stream.py
 	@start=$$(date +%s); \
+	python3 scripts/def_for_stream.py $(FLOW)/final.def $(FLOW)/final_stream.def > $(FLOW)/logs/gds.log 2>&1 \
+	  || { tail -n 30 $(FLOW)/logs/gds.log; exit 1; }; \
 	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=brayer_ilp \
-	  -rd in_def=$(ROOT)/$(FLOW)/final.def \
+	  -rd in_def=$(ROOT)/$(FLOW)/final_stream.def \
 	  -rd in_files="$(CELL_GDS)" \
 	  -rd seal_file="" \
 	  -rd out_file=$(ROOT)/$@ \
 	  -rd tech_file=$(ROOT)/$(FLOW)/klayout.lyt \
 	  -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/logs/gds.log 2>&1 \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW)/logs/gds.log 2>&1 \
 	  || { tail -n 30 $(FLOW)/logs/gds.log; exit 1; }; \
+	if grep -q "Joining path" $(FLOW)/logs/gds.log; then \
+	  grep "Joining path" $(FLOW)/logs/gds.log | head -n 5; rm -f $@; \
+	  echo "gds: the DEF reader joined paths, so the GDS lacks metal of the database"; exit 1; fi; \
 	echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/logs/times.txt
 
 # ------------------------------------------------------------------------------

@@ -44,10 +44,13 @@ proc read_physical_views {} {
   }
 }
 
-proc read_timing_views {} {
+# One corner's Liberty (SS, TT or FF). Hold is repaired with FF alone: with SS
+# in the same session the configuration clock would take the slow latency up
+# to its gate, and hold would be repaired on paths that are met at FF.
+proc read_timing_views {{flavour SS}} {
   global platform macro_masters
   source $platform/liberty_suppressions.tcl
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib*]] {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${flavour}_nldm_2*.lib*]] {
     read_liberty $lib
   }
   foreach master $macro_masters {
@@ -55,30 +58,33 @@ proc read_timing_views {} {
   }
 }
 
-# From the clock tree on, hold is repaired at FF while setup is kept at SS. The
-# fakeram views are typical only, so both corners read the same macro Liberty.
-proc read_corner_views {} {
-  global platform macro_masters
-  source $platform/liberty_suppressions.tcl
-  define_corners slow fast
-  foreach {corner flavour} {slow SS fast FF} {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${flavour}_nldm_2*.lib*]] {
-      read_liberty -corner $corner $lib
-    }
-    foreach master $macro_masters {
-      read_liberty -corner $corner $platform/lib/NLDM/$master.lib
-    }
-  }
-}
-
-proc read_constraints {} {
+# The stages repair in mbist mode: it times every path of func and, with the
+# SRAM wrappers' BIST select left free, the BIST multiplexers as well, which
+# func holds by case analysis. The hand-off views take func.
+proc read_constraints {{mode mbist}} {
   global platform root_dir
-  read_sdc $root_dir/constraints/brayer_ilp_func.sdc
+  read_sdc $root_dir/constraints/brayer_ilp_$mode.sdc
   source $platform/setRC.tcl
 
   # The platform leaves M8 and M9 without resistance, which stops drop analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+}
+
+# Extraction with each cut's resistance set to the platform's figure
+# (setRC.tcl, in ohms; V9 as V8, which it leaves out), as the technology LEF
+# gives the cuts none. Extraction drops the router's patches, so no database is
+# written after it, and timing is read from the SPEF that it writes: on the
+# routed block of run r05, timing on the session's own extraction read +91 ps
+# of setup slack at SS, and the same SPEF read back -14.6 ps, as sign-off did.
+proc extract_routed {} {
+  global platform
+  set tech [ord::get_db_tech]
+  foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [$tech findLayer $cut] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
 
 proc set_layers {} {
@@ -89,13 +95,9 @@ proc set_layers {} {
 # Stage hand-off
 # ------------------------------------------------------------------------------
 
-proc load_stage {name {corners slow}} {
+proc load_stage {name} {
   global flow_dir
-  if {$corners eq "slow"} {
-    read_timing_views
-  } else {
-    read_corner_views
-  }
+  read_timing_views
   read_db $flow_dir/$name.odb
   read_constraints
   set_layers

@@ -13,7 +13,8 @@ export PLATFORM        = asap7
 export VERILOG_FILES      = $(BRAYER_RTL_FILES)
 export VERILOG_TOP_PARAMS = LANES $(BRAYER_LANES)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE           = $(BRAYER_ROOT)/constraints/brayer_ilp_func.sdc
+# mbist times every func path and the BIST multiplexers too (select left free).
+export SDC_FILE           = $(BRAYER_ROOT)/constraints/brayer_ilp_mbist.sdc
 
 # The SDC reaches the clock through a shared file, so the period is given here.
 export ABC_CLOCK_PERIOD_IN_PS = 1000

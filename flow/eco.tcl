@@ -15,8 +15,8 @@ set block [ord::get_db_block]
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The SPEF of eco_extract.tcl, so that this database keeps the router's patches
+read_spef $flow_dir/9_detail_route.spef
 report_worst_slack -max
 report_tns
 
@@ -69,12 +69,16 @@ if {[sta::worst_slack_cmd max] < 0} {
   if {![design_is_routed]} {
     error "nets are left unrouted after the ECO"
   }
+  save_stage 9_1_eco
 
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # Slack of the repaired block, from a SPEF of its own extraction, read
+  # after the database is written
+  extract_routed
+  write_spef $flow_dir/9_1_eco.spef
+  read_spef $flow_dir/9_1_eco.spef
   report_worst_slack -max
   report_tns
 } else {
   puts "no setup violation: the routed block is kept as it is"
+  save_stage 9_1_eco
 }
-
-save_stage 9_1_eco

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 7_1_hold
+load_stage 7_2_hold_shift
 
 set ::clock_tree_built 1
 read_constraints

@@ -2,21 +2,26 @@
 # hold.tcl    Hold repair at FF
 # ==============================================================================
 
+# Two passes, each a session of its own, since a second SDC cannot replace the
+# first. The mbist pass times every func path and the BIST multiplexers. The
+# shift pass (hold_shift.tcl) then repairs the scan shift paths and the ports
+# on the tester's clock, which the functional modes leave untimed with scan_en
+# at 0: in run r05 the shift mode missed hold at SS by 78 ps from cfg_rst_n to
+# its first synchronizer stage.
 source [file join [file dirname [info script]] common.tcl]
 
-# FF alone is loaded: with SS in the same session the configuration clock
-# would take the slow latency up to its gate, and hold would be repaired on
-# paths that are met at FF.
-source $platform/liberty_suppressions.tcl
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_FF_nldm_2*.lib*]] {
-  read_liberty $lib
+if {![info exists hold_pass]} {
+  set hold_pass mbist
 }
-foreach master $macro_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
-}
-read_db $flow_dir/7_cts.odb
+set pass [dict get {
+  mbist {from 7_cts    to 7_1_hold       percent 20}
+  shift {from 7_1_hold to 7_2_hold_shift percent 5}
+} $hold_pass]
+
+read_timing_views FF
+read_db $flow_dir/[dict get $pass from].odb
 set ::clock_tree_built 1
-read_constraints
+read_constraints $hold_pass
 set_layers
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
@@ -31,7 +36,7 @@ estimate_parasitics -placement
 report_worst_slack -min
 
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -hold -hold_margin 5 -max_buffer_percent [dict get $pass percent]
 puts "hold buffers: [expr {[llength [$block getInsts]] - $cells_before}]"
 
 global_connect
@@ -42,4 +47,4 @@ estimate_parasitics -placement
 report_worst_slack -min
 report_design_area
 
-save_stage 7_1_hold
+save_stage [dict get $pass to]

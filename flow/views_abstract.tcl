@@ -8,7 +8,7 @@ set view_dir $::env(VIEW_DIR)
 
 load_stage final
 set ::clock_tree_built 1
-read_constraints
+read_constraints func
 
 # ------------------------------------------------------------------------------
 # Abstract and netlist
@@ -21,6 +21,5 @@ write_verilog $view_dir/brayer_ilp.v
 # Parasitics
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 write_spef $view_dir/brayer_ilp.spef

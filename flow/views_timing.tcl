@@ -8,18 +8,12 @@ source [file join [file dirname [info script]] common.tcl]
 set view_dir $::env(VIEW_DIR)
 set flavour  $::env(VIEW_CORNER)
 
-source $platform/liberty_suppressions.tcl
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${flavour}_nldm_2*.lib*]] {
-  read_liberty $lib
-}
-foreach master $macro_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
-}
+read_timing_views $flavour
 
 read_db $flow_dir/final.odb
 read_spef $view_dir/brayer_ilp.spef
 set ::clock_tree_built 1
-read_constraints
+read_constraints func
 
 # The model counts a port's driving cell into every arc, so the inputs are
 # left ideal here and the chip top applies its own drivers.
