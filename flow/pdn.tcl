@@ -32,8 +32,11 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Default via arrays on V5 to V8 break the cut spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Default via arrays on V5 to V8 break the cut spacing rules. The stack's M6
+# and M7 pads are as tall as its cut array, and under a 1.6 um M8 strap they
+# broke M6's 640 nm maximum width (247 markers in the sampled windows of run
+# r05's DRC): eight rows of cuts keep them 0.60 um tall.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------------------
