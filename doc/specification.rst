@@ -749,6 +749,30 @@ Die                       244.296 x 304.290 um, 74,337 um2
 Utilization               52.1% over the core less the keep-out (run r04b, placed)
 ========================  ================================
 
+14.3 Changes after the freeze
+-----------------------------
+
+Each RTL change after the freeze is listed below with the report that called
+for it.
+
+====  ==========================================  ==========================================
+No.   Change                                      Reason
+====  ==========================================  ==========================================
+1     A keep attribute on each SRAM wrapper's     Sign-off run r05 timed mbist and capture
+      BIST select register, so that synthesis     setup at -1,707.7 ps at SS from the one
+      keeps the 12 registers apart.               select flop that synthesis had kept, which
+                                                  drove the multiplexers of all 12 SRAMs.
+2     The line buffer's pending and SRAM          The rtl check of run r05 paired 22
+      address registers are packed arrays, so     registers and 11 SRAM address pins with
+      that synthesis infers no memory from them.  the wrong RTL registers: synthesis had
+                                                  mapped each array as a memory of three
+                                                  22-bit rows, named by row.
+3     A keep attribute on the horizontal          The same check found 47 of their
+      texture pass's lane registers of stages     registers without a partner in the
+      1 to 3.                                     netlist, as synthesis had merged equal
+                                                  lanes.
+====  ==========================================  ==========================================
+
 15 Verification
 ===============
 

@@ -86,7 +86,7 @@ module brayer_line_buffer
   logic [10:0]         write_address;
   logic                write_accept;
   logic [LB_BANKS-1:0] pending_valid;
-  logic [10:0]         pending_address [LB_BANKS];
+  logic [LB_BANKS-1:0][10:0] pending_address;
   logic [38:0]         pending_data [LB_BANKS];
   logic [LB_BANKS-1:0] bank_read;
   logic [LB_BANKS-1:0] bank_write;
@@ -151,7 +151,7 @@ module brayer_line_buffer
 
   logic [LB_BANKS-1:0] macro_ce;
   logic [LB_BANKS-1:0] macro_we;
-  logic [10:0]         macro_address [LB_BANKS];
+  logic [LB_BANKS-1:0][10:0] macro_address;
   logic [38:0]         macro_wdata [LB_BANKS];
   logic [10:0]         read_address [LB_BANKS];
 

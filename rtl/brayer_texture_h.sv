@@ -792,7 +792,10 @@ module brayer_texture_h
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The lane registers of the filter stages are kept as written: synthesis
+  // would merge lanes whose selects or filters are equal, and the merged
+  // registers then have no partner when the netlist is compared with the RTL.
+  (* keep *) always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       line_meta_t meta;
       tap_entry_t entry;
@@ -878,7 +881,7 @@ module brayer_texture_h
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     window0_q        <= window0_samples[WINDOW0-1:0];
     window1_q        <= window1_samples[WINDOW1-1:0];
     lane2_select_q   <= lane1_select_q;
@@ -935,7 +938,7 @@ module brayer_texture_h
       end
     end
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       for (int t = 0; t < 4; t++) begin
         logic [8:0] sample;
         logic [5:0] magnitude;
