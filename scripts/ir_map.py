@@ -30,8 +30,8 @@ def read_nodes(path):
     with open(path, newline="") as handle:
         rows = csv.reader(handle)
         header = next(rows)
-        x_col = column(header, ["x_um", "x"])
-        y_col = column(header, ["y_um", "y"])
+        x_col = column(header, ["x location", "x_um", "x"])
+        y_col = column(header, ["y location", "y_um", "y"])
         v_col = column(header, ["voltage_v", "voltage", "v"])
         points = []
         for row in rows:
