@@ -35,5 +35,6 @@ global route after repair. Hold is the worst hold slack at FF after repair.
 Cells are synthesized logic cells (signoff's ``logic_cells``) or, where marked,
 the hold buffers that the run added. The DRC entry of a detailed route is the
 router's own violation count, and the WNS of the finished r04b route is the
-flow's own extraction at SS in its ECO stage. The r05 row gives sign-off's
+flow's own extraction at SS in its ECO stage, read in the same session; the
+SPEF of that extraction read back gives -14.6 ps (run r05b). The r05 row gives sign-off's
 worst setup (mbist at SS) and hold (mbist at FF) of the checks that had ended.

@@ -83,12 +83,63 @@ warning at each of them::
 
 so the DEF reader changed those short M2 paths while streaming.
 
-4 Not checked
+4 The checks that had not ended (run r05b)
+==========================================
+
+The checks of r05 that had not ended were run again on the same database and
+GDS by ``signoff run signoff/brayer_ilp.toml --only routing,drc,power,ir,
+corners,parasitics,clocks,electrical,rtl,macros,slack,sdc,constrained,
+exceptions -j 6``, which took 4,488 s, most of it in routing. Its results are
+listed below.
+
+====================  ========  ===============================================
+Check                 Result    Note
+====================  ========  ===============================================
+sdc, constrained      pass
+exceptions            pass
+macros, corners       row
+parasitics, clocks    row
+power                 row       53.95 mW at TT on the workload, 25.66 mW of it
+                                in the macros (estimate)
+ir                    row       worst drop 11.50 mV on VDD (1.64%) and
+                                14.73 mV on VSS (2.10%), limit 2.4% (estimate)
+slack                 open      as in section 3, and shift hold -77.8 ps at SS
+electrical            open      slew up to 387 ns at 10,051 SE pins on the
+                                unbuffered scan_en net; 262.5 fF on the one
+                                merged BIST select driver
+rtl                   open      93 registers and 22 SRAM address pins paired
+                                with other RTL registers or with none
+routing               open      30,897 markers, 24,346 of them Min_Area on M2
+drc                   open      36,050 markers in the 155 sampled windows, and
+                                the 9 missing GDS wire pieces
+====================  ========  ===============================================
+
+The causes found in the reports are the following.
+
+* Routing and most of DRC: the ECO stage had extracted parasitics and then
+  written its database, and extraction drops the router's patches, so the
+  final database lacked the router's minimum-area and enclosure patches
+  (Min_Area on M2, corner spacing on M2 and M3, V1 enclosure by M2).
+* DRC M6.W.2 (247 markers): the supply via stacks from M5 to M8 had M6 pads
+  1.5 um tall under the 1.6 um M8 straps, where M6 allows 640 nm.
+* Electrical: ``buffer_ports`` leaves out inputs held by case analysis, so the
+  scan_en net from its port to the SE pins was never repaired.
+* Shift hold: no flow stage repaired hold in shift mode, where cfg_rst_n and
+  rst_n are timed on the tester's clock, and their first synchronizer stages
+  are clocked 63 ps after the mean arrival that the port budget counts from.
+* rtl: synthesis mapped the line buffer's unpacked address arrays as memories
+  of three 22-bit rows and named the registers by row, and merged equal lane
+  registers of the horizontal texture pass.
+* Timing in the ECO stage: the flow read +91 ps on its own in-session
+  extraction, while the same SPEF read back gave -14.6 ps as sign-off did, so
+  the ECO made no repair.
+
+5 Not checked
 =============
 
-Routing, DRC, power, IR drop, parasitics, corners, clocks, electrical, rtl
-and macros had not ended when this record was written, so the verdict of the
-run, the IR maps and runs/signoff.csv are missing. The database was a copy
+Run r05 itself had not ended when this record was written, so it has no
+verdict and wrote no runs/signoff.csv; run r05b gives the other checks but no
+verdict of the whole set. The database was a copy
 with 12 nets renamed, which a rebuild from the committed scripts gives by
 itself. The hand-off views were not written. The layout picture
 ``r05_routed.png`` shows the macros, the keep-out and the filled rows.
