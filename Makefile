@@ -353,7 +353,14 @@ xcheck-fails:
 early: $(FLOW)/6_detail_place.odb macro-views
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: model bench xcheck xcheck-fails ci-flow scan-sim early bumps-check bumps-fails
+# The DEF copy for the GDS stream, on a hand-written case with an expected result
+.PHONY: def-stream-check
+def-stream-check:
+	@mkdir -p build
+	python3 scripts/def_for_stream.py tests/cases/def_short_ends.def build/def_short_ends.def
+	diff tests/cases/def_short_ends.expected.def build/def_short_ends.def
+
+ci: model bench xcheck xcheck-fails ci-flow scan-sim early bumps-check bumps-fails def-stream-check
 
 # ------------------------------------------------------------------------------
 # Build and sign-off

@@ -11,7 +11,9 @@ it, so the point adds no metal. KLayout's DEF reader instead joins the run into
 one path that ends at that point with no extension, and the half width of
 metal beyond it is lost in the GDS. This copy drops such a point where it ends
 a routing statement and lies less than half the narrowest signal wire (9 nm on
-M2 and M3) from the point before it, along the axis that the two points share.
+M2 and M3) from the point before it, along the axis that the two points share,
+and keeps it where the two points are the whole statement, since a wire of one
+short segment has no segment before it to cover its metal.
 
 usage: def_for_stream.py IN.def OUT.def
 """
@@ -42,6 +44,24 @@ def short_step(match, limit):
     return None
 
 
+# Words after which a point is the first of a routing statement
+STATEMENT_WORDS = {"NEW", "ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD"}
+
+
+def starts_statement(text, position):
+    """True if the point at position opens its statement ("NEW M2 ( ... )").
+
+    Such a two-point wire has no segment before its short end, so its metal
+    would be lost with the point; KLayout reads it as it is.
+    """
+    before = text[max(0, position - 80):position].split()
+    if not before or before[-1] == ")":
+        return False
+    # MASK n, STYLE n or a layer name directly after a statement word
+    tokens = [token for token in before[-4:] if not re.fullmatch(r"\d+", token)]
+    return len(tokens) >= 2 and tokens[-2] in STATEMENT_WORDS | {"MASK", "STYLE", "TAPER"}
+
+
 def rewrite(text):
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text)
     if not units:
@@ -58,6 +78,8 @@ def rewrite(text):
 
     def replace(match):
         nonlocal removed, unresolved
+        if starts_statement(match.string, match.start()):
+            return match.group(0)
         step = short_step(match, limit)
         if step is None:
             unresolved += 1
