@@ -14,6 +14,9 @@ the stage each run reached and its main figures. Setup figures are at SS with
 the flow's derates and rest on the fakeram views, so they are estimates. An entry of
 (none) means that the stage did not produce the figure.
 
+``signoff.csv`` is written by ``signoff run signoff/brayer_ilp.toml --record``
+and holds the figures of run r06 that sign-off's record check compares.
+
 The runs are listed below.
 
 =====  =================  =========  =========  =========  =========  ========  ==============  ========================
@@ -27,6 +30,9 @@ r04a   detailed route     -7.8       -0.01      (none)     0          stopped   
 r04b   global route       -40.9      -0.44      +4.1 ps    0          (none)    3,112 hold      r04_routing.rst
 r04b   detailed route     +91.0      0.00       (none)     (none)     0         71,068 cells    r04_routing.rst
 r05    sign-off run       -1707.7    (none)     -13.3 ps   (none)     (none)    71,068 cells    r05_signoff.rst
+r05b   sign-off checks    -1707.7    (none)     -77.8 ps   (none)     36,050    71,068 cells    r05_signoff.rst
+r06    global route       -26.9      -0.10      +3.4 ps    0          (none)    3,386 hold      r06_signoff.rst
+r06    sign-off run       +7.4       (none)     -38.6 ps   (none)     0         71,225 cells    r06_signoff.rst
 =====  =================  =========  =========  =========  =========  ========  ==============  ========================
 
 WNS and TNS of r02 are at ideal clocks after placement, those of r03 after the
@@ -37,4 +43,8 @@ the hold buffers that the run added. The DRC entry of a detailed route is the
 router's own violation count, and the WNS of the finished r04b route is the
 flow's own extraction at SS in its ECO stage, read in the same session; the
 SPEF of that extraction read back gives -14.6 ps (run r05b). The r05 row gives sign-off's
-worst setup (mbist at SS) and hold (mbist at FF) of the checks that had ended.
+worst setup (mbist at SS) and hold (mbist at FF) of the checks that had ended,
+and the r05b row the worst hold (shift at SS) and the deck's markers in its
+sampled windows. The r06 rows give the flow's figures at global route (hold
+buffers of both passes) and sign-off's worst setup and hold over all modes and
+corners, with the deck's judged markers.
