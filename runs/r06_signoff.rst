@@ -39,12 +39,16 @@ global route       734       0 overflow, setup -26.9 ps and -95.3 ps TNS after
 detailed route     5,243     0 violations after the last iteration
 ECO                153       +11.1 ps setup at SS in mbist from the SPEF, so no
                              repair
-finish, GDS        91        961,998 fillers; no path joined by the DEF reader
+finish, GDS        99        961,998 fillers; no path joined by the DEF reader
 =================  ========  ===================================================
 
-The project's floorplan check on ``final.odb`` passed every item: utilization
-52.7% of the core less the keep-out, SLVT 5,310 of 71,225 cells (7.5%), pins
-on their edges, macro orientations, signal pins on M2 to M7.
+The project's floorplan check on ``final.odb`` first stopped at its last item,
+wire_layers, which called a method that routed wires do not have; every item
+before it passed: utilization 52.7% of the core less the keep-out, SLVT 5,310
+of 71,225 cells (7.5%), pins on their edges, macro orientations, signal pins
+on M2 to M7. With the item rewritten to walk each wire's segments and patches,
+the check passed every item on ``final.odb`` and failed wire_layers on a copy
+with one signal wire on M8 (``tests/cases/bad_routed.tcl``).
 
 2 Sign-off
 ==========

@@ -291,6 +291,7 @@ foreach bterm [$block getBTerms] {
 result [expr {![llength $bad_pins]}] pin_layers "signal pins outside M2 to M7: [llength $bad_pins] [lrange $bad_pins 0 3]"
 
 set high_wires {}
+set decoder [odb::dbWireDecoder]
 set top_level [[$tech findLayer $top_supply] getRoutingLevel]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -300,10 +301,25 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    foreach layer [[$net getWire] getLayers] {
-      if {[$layer getName] ni $signal_layers} {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ni {NULL {}}} {
+    # Each wire segment (a point after a point or a via) and each patch
+    # rectangle is on the layer that the decoder holds at that step.
+    $decoder begin [$net getWire]
+    set after_point 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set shape $after_point
+        set after_point 1
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set shape 0
+        set after_point 1
+      } else {
+        set shape [expr {$op == $odb::dbWireDecoder_RECT}]
+        set after_point 0
+      }
+      if {$shape && [[$decoder getLayer] getName] ni $signal_layers} {
         lappend high_wires [$net getName]
+        break
       }
     }
   }
