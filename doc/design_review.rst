@@ -111,9 +111,9 @@ C2     Serious    At ratio 2 a base source at the         The specification stat
                   average rate starves the first row of   source rate at ratio 2, one base MB       model/check_model.py. The model
                   each picture. An enhancement picture    every 253 cycles while base_ready is      computes the minimum rate, and the
                   of 2160 lines has 135 MB rows, so base  high. The last base row of a picture is   specification states it as 253
-                  row 67 feeds only sweep 134. The mode   released during its last sweep.           cycles.
-                  decision stalls about 26,000 cycles,
-                  of which the tile slots hide 1,280.
+                  row 67 feeds only sweep 134. The mode   released during its last sweep.           cycles. No bench run covers it:
+                  decision stalls about 26,000 cycles,                                              135 rows at that rate do not fit
+                  of which the tile slots hide 1,280.                                               the bench's 40 s.
 C3     Serious    A configuration reset alone breaks the  The divider and the gate keep running     test=cfg_reset.
                   clock phase that the AXI4-Lite master   during a configuration reset alone. Only
                   relies on. A gate held open makes       while both resets are asserted is the
