@@ -48,7 +48,10 @@ before it passed: utilization 52.7% of the core less the keep-out, SLVT 5,310
 of 71,225 cells (7.5%), pins on their edges, macro orientations, signal pins
 on M2 to M7. With the item rewritten to walk each wire's segments and patches,
 the check passed every item on ``final.odb`` and failed wire_layers on a copy
-with one signal wire on M8 (``tests/cases/bad_routed.tcl``).
+with one signal wire on M8 (``tests/cases/bad_routed.tcl``). The rest of
+``make signoff-scripts`` passed on this build: the four-state reset check
+(816 edges, 11 controls known), the scan shift flush through all 16 chains of
+630 or 631 flops (679 cycles), and the bump feed points against the grid.
 
 2 Sign-off
 ==========
