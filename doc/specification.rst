@@ -691,7 +691,10 @@ Standard cells draw from M1 and M2 rails on every row. M5 straps (0.12 um wide,
 5.4 um pitch) tie the rails to the SRAMs' M4 supply pins, and a mesh on M8
 (horizontal) and M9 (vertical), 1.6 um wide at a pitch of 21.6 um on M8 and
 10.8 um on M9, carries the supply from the bumps. Every layer of the grid stops
-at the keep-out's edge.
+at the keep-out's edge. The M5 straps meet the M8 straps through via stacks of
+at most eight rows of cuts at a 78 nm pitch, so that the stacks' M6 pads stay
+within M6's 640 nm maximum width. Run r06 measured a static drop of 2.18% on
+VSS and 1.83% on VDD at peak power (an estimate, on the fakeram views).
 
 Bumps stand on a 50 um grid at (25 + 50i, 25 + 50j) um from the die's
 lower-left corner, VDD where i + j is even and VSS where it is odd. A site whose
