@@ -44,22 +44,22 @@ def short_step(match, limit):
     return None
 
 
-# Words after which a point is the first of a routing statement
-STATEMENT_WORDS = {"NEW", "ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD"}
+# Words that open a routing statement, before its layer name
+STATEMENT_WORD = re.compile(r"\b(?:NEW|ROUTED|FIXED|COVER|NOSHIELD|SHIELD)\b")
 
 
 def starts_statement(text, position):
     """True if the point at position opens its statement ("NEW M2 ( ... )").
 
     Such a two-point wire has no segment before its short end, so its metal
-    would be lost with the point; KLayout reads it as it is.
+    would be lost with the point; KLayout reads it as it is. The point opens
+    its statement when no earlier point stands between the last statement
+    word and it, whatever MASK, STYLE or TAPER words follow the layer name. A
+    statement word more than 80 characters back has points after it.
     """
-    before = text[max(0, position - 80):position].split()
-    if not before or before[-1] == ")":
-        return False
-    # MASK n, STYLE n or a layer name directly after a statement word
-    tokens = [token for token in before[-4:] if not re.fullmatch(r"\d+", token)]
-    return len(tokens) >= 2 and tokens[-2] in STATEMENT_WORDS | {"MASK", "STYLE", "TAPER"}
+    before = text[max(0, position - 80):position]
+    words = list(STATEMENT_WORD.finditer(before))
+    return bool(words) and "(" not in before[words[-1].end():]
 
 
 def rewrite(text):
