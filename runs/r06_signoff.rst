@@ -94,6 +94,23 @@ no marker of any judged rule, with only its old pending row failing. The deck ra
 of the die's 775 windows, as sign-off draws them; markers of the 16 rules that
 the platform's stock blocks break too are not judged.
 
+Lines of the run's output for slack, clocks, routing and the verdict (long
+lines wrapped, some failing items left out) read::
+
+    FAIL  slack        66 of 72 items passed, 2106 s
+            fail hold/func/FF: -0.014279 ns (at least 0),
+              u_tracker.info_wdata[0]$_DFFE_PP_/QN to u_tracker.u_mb_info.u_macro/wd_in[0];
+              18 of 21285 endpoints miss, by 0.06754 ns in all
+            fail hold/shift/SS: -0.038603 ns (at least 0),
+              axi_araddr[3] to u_regs.read_address[3]$_DFF_P_/D;
+              56 of 21375 endpoints miss, by 1.178 ns in all
+    FAIL  clocks       25 of 29 items passed, 3331 s
+            fail slew/func/TT: 61.754 ps (at most 60),
+              u_output.request_error$_SDFF_PP0_/CLK; 1 of 10093 pins over
+    PASS  routing      6 of 6 items passed, 3187 s
+    SIGNOFF FAIL brayer_ilp (not signed off): 23 passed; failed: lvs, slack,
+      clocks, electrical; open: drc
+
 3 Failures
 ==========
 
