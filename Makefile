@@ -92,7 +92,7 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/logs/times.txt
 endef
 
-.PHONY: synth floorplan pdn scan global-place scan-stitch detail-place cts hold hold-shift global-route detail-route eco finish gds check-floorplan check-floorplan-fails check-placed check-placed-fails layout-image ci-flow clean-flow
+.PHONY: synth floorplan pdn scan global-place scan-stitch detail-place cts hold hold-shift global-route detail-route eco eco-electrical eco-hold eco-shift finish gds check-floorplan check-floorplan-fails check-placed check-placed-fails layout-image ci-flow clean-flow
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -107,6 +107,9 @@ hold-shift: $(FLOW)/7_2_hold_shift.odb
 global-route: $(FLOW)/8_global_route.odb
 detail-route: $(FLOW)/9_detail_route.odb
 eco: $(FLOW)/9_1_eco.odb
+eco-electrical: $(FLOW)/9_2_eco_electrical.odb
+eco-hold: $(FLOW)/9_3_eco_hold.odb
+eco-shift: $(FLOW)/9_4_eco_shift.odb
 finish: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -174,15 +177,47 @@ $(FLOW)/9_detail_route.odb: $(FLOW)/8_global_route.odb $(STAMPS)/detail_route.sh
 	@mkdir -p $(FLOW)/reports
 	$(call run_stage,detail_route)
 
-# Extraction drops the router's patches, so it runs in a session of its own and
-# the ECO reads its SPEF.
-$(eval $(call content_stamp,eco,$(FLOW)/9_detail_route.odb flow/eco_extract.tcl flow/eco.tcl flow/common.tcl $(SDC_FILES)))
+# Extraction drops the router's patches, so it runs in a session of its own
+# and each ECO pass reads the SPEF of its input database.
+define run_extract
+	@mkdir -p $(FLOW)/logs
+	@start=$$(date +%s); \
+	$(STAGE_ENV) EXTRACT_STAGE=$(1) $(OPENROAD) flow/eco_extract.tcl > $(FLOW)/logs/extract_$(1).log 2>&1 \
+	  || { tail -n 30 $(FLOW)/logs/extract_$(1).log; exit 1; }; \
+	echo "extract $(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/logs/times.txt
+endef
+
+$(eval $(call content_stamp,eco,$(FLOW)/9_detail_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_common.tcl flow/common.tcl $(SDC_FILES)))
 $(FLOW)/9_1_eco.odb: $(FLOW)/9_detail_route.odb $(STAMPS)/eco.sha
-	$(call run_stage,eco_extract)
+	$(call run_extract,9_detail_route)
 	$(call run_stage,eco)
 
-$(eval $(call content_stamp,finish,$(FLOW)/9_1_eco.odb flow/finish.tcl flow/common.tcl))
-$(FLOW)/final.odb: $(FLOW)/9_1_eco.odb $(STAMPS)/finish.sha
+# Electrical edits, routed and extracted, then hold at FF in mbist mode and in
+# shift mode, both on the SPEF of the electrical pass and routed once at the
+# end. The SEQ views of the passes have clock gate arcs without condition.
+ICG_LIBS = $(foreach vt,LVT RVT SLVT,$(FLOW)/liberty/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+ECO_SCRIPTS = $(ICG_LIBS) flow/eco_extract.tcl flow/eco_hold.tcl flow/eco_common.tcl flow/common.tcl $(SDC_FILES)
+
+$(FLOW)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/icg_liberty.py
+	@mkdir -p $(FLOW)/liberty
+	python3 scripts/icg_liberty.py $< $@
+
+$(eval $(call content_stamp,eco_electrical,$(FLOW)/9_1_eco.odb flow/eco_electrical.tcl $(ECO_SCRIPTS)))
+$(FLOW)/9_2_eco_electrical.odb: $(FLOW)/9_1_eco.odb $(ICG_LIBS) $(STAMPS)/eco_electrical.sha
+	$(call run_extract,9_1_eco)
+	$(call run_stage,eco_electrical)
+
+$(eval $(call content_stamp,eco_hold,$(FLOW)/9_2_eco_electrical.odb $(ECO_SCRIPTS)))
+$(FLOW)/9_3_eco_hold.odb: $(FLOW)/9_2_eco_electrical.odb $(STAMPS)/eco_hold.sha
+	$(call run_extract,9_2_eco_electrical)
+	$(call run_stage,eco_hold)
+
+$(eval $(call content_stamp,eco_shift,$(FLOW)/9_3_eco_hold.odb flow/eco_shift.tcl $(ECO_SCRIPTS)))
+$(FLOW)/9_4_eco_shift.odb: $(FLOW)/9_3_eco_hold.odb $(STAMPS)/eco_shift.sha
+	$(call run_stage,eco_shift)
+
+$(eval $(call content_stamp,finish,$(FLOW)/9_4_eco_shift.odb flow/finish.tcl flow/common.tcl))
+$(FLOW)/final.odb: $(FLOW)/9_4_eco_shift.odb $(STAMPS)/finish.sha
 	$(call run_stage,finish)
 
 # ------------------------------------------------------------------------------

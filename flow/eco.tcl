@@ -3,11 +3,19 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
-load_stage 9_detail_route
+read_timing_views
+read_db $flow_dir/9_detail_route.odb
 
+# The SPEF of eco_extract.tcl, so that this database keeps the router's
+# patches. It goes in ahead of the SDC, since the port budgets take the mean
+# clock arrival at the time the SDC is read.
+read_spef $flow_dir/9_detail_route.spef
 set ::clock_tree_built 1
 read_constraints
+set_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 set block [ord::get_db_block]
 
@@ -15,8 +23,6 @@ set block [ord::get_db_block]
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-# The SPEF of eco_extract.tcl, so that this database keeps the router's patches
-read_spef $flow_dir/9_detail_route.spef
 report_worst_slack -max
 report_tns
 
@@ -24,41 +30,15 @@ report_tns
 # Repair
 # ------------------------------------------------------------------------------
 
-# Places and masters before the repair, to find the nets it touches
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [cell_places $block]
 
 if {[sta::worst_slack_cmd max] < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
   global_connect
-  detailed_placement
+  legalize_changed_cells $block $before
   global_route -end_incremental
-
-  # Every net of a new, resized or moved cell loses its wires and is routed
-  # again from its new guides.
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && $net ne "" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  puts "nets routed again: [dict size $touched]"
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  unroute_touched_nets $block $before
 
   detailed_route \
     -output_drc $flow_dir/reports/eco_route_drc.rpt \

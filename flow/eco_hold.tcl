@@ -1,0 +1,182 @@
+# ==============================================================================
+# eco_hold.tcl    Electrical and hold repair on the routed block
+# ==============================================================================
+
+# Three passes at FF, each a session of its own. The electrical edits come
+# first and are routed, so that the hold repair reads extracted parasitics on
+# every net. Hold is then repaired in mbist mode (every func path and the BIST
+# multiplexers) and in shift mode, in two sessions since a second SDC cannot
+# replace the first, and both are routed once at the end of the shift pass.
+# Both read the SPEF of the electrical pass. In a trial with the edits and the
+# hold repair in one session, the repair read the new clock leaf by wire load
+# and spent hundreds of buffers on one endpoint that it never moved.
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
+
+if {![info exists eco_pass]} {
+  set eco_pass mbist
+}
+set pass [dict get {
+  electrical {from 9_1_eco            to 9_2_eco_electrical mode mbist spef 9_1_eco            route 1}
+  mbist      {from 9_2_eco_electrical to 9_3_eco_hold       mode mbist spef 9_2_eco_electrical route 0}
+  shift      {from 9_3_eco_hold       to 9_4_eco_shift      mode shift spef 9_2_eco_electrical route 1}
+} $eco_pass]
+set from [dict get $pass from]
+
+# ------------------------------------------------------------------------------
+# Views and extracted timing at FF
+# ------------------------------------------------------------------------------
+
+# The platform's ICG clock arcs hold only while ENA or SE is 1, so with SE held
+# at 1 in shift mode OpenSTA passes no clock edge through the configuration
+# clock gate, and its registers go untimed. The SEQ views here are run-time
+# copies without that condition (scripts/icg_liberty.py); in run r06 the flow
+# left 56 shift hold misses behind the gate that sign-off found.
+source $platform/liberty_suppressions.tcl
+foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_FF_nldm_{211120,220122}.lib.gz]] {
+  read_liberty $lib
+}
+foreach lib [lsort [glob $flow_dir/liberty/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib]] {
+  read_liberty $lib
+}
+foreach master $macro_masters {
+  read_liberty $platform/lib/NLDM/$master.lib
+}
+
+read_db $flow_dir/$from.odb
+
+# The SPEF goes in ahead of the SDC, since the port budgets take the mean clock
+# arrival at the time the SDC is read. In the shift pass the nets that the
+# mbist pass changed are unrouted and read no or partial parasitics from it.
+read_spef $flow_dir/[dict get $pass spef].spef
+set ::clock_tree_built 1
+read_constraints [dict get $pass mode]
+set_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+set block [ord::get_db_block]
+
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ------------------------------------------------------------------------------
+# Incremental route setup
+# ------------------------------------------------------------------------------
+
+set before [cell_places $block]
+
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Clock leaves, scan outputs and slew (electrical pass)
+# ------------------------------------------------------------------------------
+
+if {$eco_pass eq "electrical"} {
+  # A register hung straight on a branch net far from its driver gets a
+  # buffer of its own halfway along. In run r06 u_output.request_error sat
+  # 91 um from its branch buffer, with 61.8 ps of clock slew at TT against 60.
+  set leaf_count 0
+  foreach pin [get_pins [all_registers -clock_pins]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($sink_x - $driver_x) + abs($sink_y - $driver_y)}]
+    if {$distance <= [um 50]} {
+      continue
+    }
+    set name [$iterm getName]
+    set x [expr {($sink_x + $driver_x) / 2.0 / [um 1]}]
+    set y [expr {($sink_y + $driver_y) / 2.0 / [um 1]}]
+    puts "clock leaf buffer for $name, [expr {$distance / double([um 1])}] um from [[$driver getInst] getName]"
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_full_name $pin]] \
+      -location [list $x $y] -buffer_name clkbuf_eco_leaf_$leaf_count -net_name clknet_eco_leaf_$leaf_count
+    incr leaf_count
+  }
+  puts "clock leaf buffers: $leaf_count"
+
+  # The scan outputs are constant under case analysis in the functional
+  # modes, so buffer_ports left them out.
+  foreach port [lsort -dictionary [lmap port [get_ports scan_out*] {get_full_name $port}]] {
+    set port_net [[$block findBTerm $port] getNet]
+    set index [string map {[ _ ] {}} [string range $port [string length scan_out] end]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$port_net getName] \
+      -buffer_name scan_out_buffer$index
+  }
+
+  # repair_design reads new nets by wire load and found none of these. A net
+  # whose loads see too much slew on extracted parasitics has its loads split
+  # into groups by row, each behind a buffer at its centre. In run r06 the
+  # router joined the 81 loads of net5516 in a chain, with 118 ps of wire
+  # delay and 0.36 ns of slew at the far end.
+  with_output_to_variable slew_report {
+    report_check_types -max_slew -violators
+  }
+  set split_nets [dict create]
+  foreach line [split $slew_report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+      dict set split_nets [$net getName] $net
+    }
+  }
+  set group_size 24
+  dict for {name net} $split_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $y $x [$iterm getName]]
+      }
+    }
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+    set groups [expr {([llength $loads] + $group_size - 1) / $group_size}]
+    puts "slew: net $name, [llength $loads] loads in $groups groups"
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / double([llength $members]) / [um 1]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 0}]] / double([llength $members]) / [um 1]}]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [lmap load $members {lindex $load 2}] \
+        -location [list $x $y] -buffer_name ${name}_split$group -net_name ${name}_split$group
+    }
+  }
+} else {
+
+  # ----------------------------------------------------------------------------
+  # Hold repair
+  # ----------------------------------------------------------------------------
+
+  set cells_before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
+  puts "hold buffers: [expr {[llength [$block getInsts]] - $cells_before}]"
+}
+global_connect
+
+legalize_changed_cells $block $before
+global_route -end_incremental
+unroute_touched_nets $block $before
+
+# The mbist pass leaves its nets to the detailed route of the shift pass.
+if {[dict get $pass route]} {
+  detailed_route \
+    -output_drc $flow_dir/reports/[dict get $pass to]_drc.rpt \
+    -droute_end_iter 64 \
+    -or_seed 1 \
+    -verbose 1
+
+  if {![design_is_routed]} {
+    error "nets are left unrouted after the ECO"
+  }
+}
+report_design_area
+save_stage [dict get $pass to]
