@@ -92,7 +92,7 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/logs/times.txt
 endef
 
-.PHONY: synth floorplan pdn scan global-place scan-stitch detail-place cts hold hold-shift global-route detail-route eco eco-electrical eco-hold eco-shift finish gds check-floorplan check-floorplan-fails check-placed check-placed-fails layout-image ci-flow clean-flow
+.PHONY: synth floorplan pdn scan global-place scan-stitch detail-place cts hold hold-shift global-route detail-route eco eco-electrical eco-hold eco-shift eco-slew finish gds check-floorplan check-floorplan-fails check-placed check-placed-fails layout-image ci-flow clean-flow
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -110,6 +110,7 @@ eco: $(FLOW)/9_1_eco.odb
 eco-electrical: $(FLOW)/9_2_eco_electrical.odb
 eco-hold: $(FLOW)/9_3_eco_hold.odb
 eco-shift: $(FLOW)/9_4_eco_shift.odb
+eco-slew: $(FLOW)/9_5_eco_slew.odb
 finish: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -216,8 +217,14 @@ $(eval $(call content_stamp,eco_shift,$(FLOW)/9_3_eco_hold.odb flow/eco_shift.tc
 $(FLOW)/9_4_eco_shift.odb: $(FLOW)/9_3_eco_hold.odb $(STAMPS)/eco_shift.sha
 	$(call run_stage,eco_shift)
 
-$(eval $(call content_stamp,finish,$(FLOW)/9_4_eco_shift.odb flow/finish.tcl flow/common.tcl))
-$(FLOW)/final.odb: $(FLOW)/9_4_eco_shift.odb $(STAMPS)/finish.sha
+# Slew at SS, by drivers of the same footprint, so without routing
+$(eval $(call content_stamp,eco_slew,$(FLOW)/9_4_eco_shift.odb flow/eco_extract.tcl flow/eco_slew.tcl flow/common.tcl $(SDC_FILES)))
+$(FLOW)/9_5_eco_slew.odb: $(FLOW)/9_4_eco_shift.odb $(STAMPS)/eco_slew.sha
+	$(call run_extract,9_4_eco_shift)
+	$(call run_stage,eco_slew)
+
+$(eval $(call content_stamp,finish,$(FLOW)/9_5_eco_slew.odb flow/finish.tcl flow/common.tcl))
+$(FLOW)/final.odb: $(FLOW)/9_5_eco_slew.odb $(STAMPS)/finish.sha
 	$(call run_stage,finish)
 
 # ------------------------------------------------------------------------------
