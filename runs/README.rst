@@ -15,7 +15,8 @@ the flow's derates and rest on the fakeram views, so they are estimates. An entr
 (none) means that the stage did not produce the figure.
 
 ``signoff.csv`` is written by ``signoff run signoff/brayer_ilp.toml --record``
-and holds the figures of run r06 that sign-off's record check compares.
+and holds the figures of the latest sign-off run that its record check
+compares.
 
 The runs are listed below.
 
@@ -33,6 +34,9 @@ r05    sign-off run       -1707.7    (none)     -13.3 ps   (none)     (none)    
 r05b   sign-off checks    -1707.7    (none)     -77.8 ps   (none)     36,050    71,068 cells    r05_signoff.rst
 r06    global route       -26.9      -0.10      +3.4 ps    0          (none)    3,386 hold      r06_signoff.rst
 r06    sign-off run       +7.4       (none)     -38.6 ps   (none)     0         71,225 cells    r06_signoff.rst
+r07    ECO passes         +6.95      0.00       +4.74 ps   (none)     0         354 ECO cells   r07_eco.rst
+r07    sign-off run       +6.9       (none)     +4.7 ps    (none)     0         71,579 cells    r07_eco.rst
+r07b   sign-off run       +6.9       (none)     +4.7 ps    (none)     0         71,579 cells    r07_eco.rst
 =====  =================  =========  =========  =========  =========  ========  ==============  ========================
 
 WNS and TNS of r02 are at ideal clocks after placement, those of r03 after the
@@ -47,4 +51,7 @@ worst setup (mbist at SS) and hold (mbist at FF) of the checks that had ended,
 and the r05b row the worst hold (shift at SS) and the deck's markers in its
 sampled windows. The r06 rows give the flow's figures at global route (hold
 buffers of both passes) and sign-off's worst setup and hold over all modes and
-corners, with the deck's judged markers.
+corners, with the deck's judged markers. The first r07 row gives the flow's
+own timing on the extraction of the routed ECO result (worst setup at SS,
+worst hold at FF) and the cells that the ECO passes added; the other r07 rows
+give sign-off's figures, before and after the slew stage.
