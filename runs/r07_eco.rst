@@ -181,7 +181,8 @@ The hand-off views were written again by ``make views`` from the final
 database, each Liberty view from a copy of the constraints without
 ``set_driving_cell``. On the r06 database, the clock port's driving cell had
 stayed in every arc with ``set_drive 0``, and the copy took ``pred_valid``'s
-clock-to-output at SS from 491.2 to 475.9 ps. The scan flush and the
+clock-to-output at SS from 491.2 to 475.9 ps. On the final database the
+views read 475.6, 355.8 and 286.5 ps for it at SS, TT and FF. The scan flush and the
 four-state reset check were not run again on this build, as neither the RTL
 nor the placed netlist changed; CI runs both.
 The fix of the tie-low net keeps one buffer at the centre of loads that spread
