@@ -37,6 +37,7 @@ r06    sign-off run       +7.4       (none)     -38.6 ps   (none)     0         
 r07    ECO passes         +6.95      0.00       +4.74 ps   (none)     0         354 ECO cells   r07_eco.rst
 r07    sign-off run       +6.9       (none)     +4.7 ps    (none)     0         71,579 cells    r07_eco.rst
 r07b   sign-off run       +6.9       (none)     +4.7 ps    (none)     0         71,579 cells    r07_eco.rst
+r07c   sign-off run       +6.9       (none)     +4.7 ps    (none)     0         71,579 cells    r07_eco.rst
 =====  =================  =========  =========  =========  =========  ========  ==============  ========================
 
 WNS and TNS of r02 are at ideal clocks after placement, those of r03 after the
@@ -54,4 +55,5 @@ buffers of both passes) and sign-off's worst setup and hold over all modes and
 corners, with the deck's judged markers. The first r07 row gives the flow's
 own timing on the extraction of the routed ECO result (worst setup at SS,
 worst hold at FF) and the cells that the ECO passes added; the other r07 rows
-give sign-off's figures, before and after the slew stage.
+give sign-off's figures, before and after the slew stage; r07c is the run
+that passed.

@@ -142,7 +142,16 @@ run and each now covered nothing::
     SIGNOFF FAIL brayer_ilp (not signed off): 25 passed; failed: slack,
       clocks, electrical
 
-The three rows were then removed from ``signoff/pending``.
+The three rows were then removed from ``signoff/pending``, and the same
+command on the same database and GDS (run r07c, 3459 s) gave::
+
+    PASS  slack        72 of 72 items passed, 2718 s
+    PASS  electrical   25 of 25 items passed, 2711 s
+    PASS  clocks       29 of 29 items passed, 3458 s
+    SIGNOFF PASS brayer_ilp: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+Its figures equal those of run r07b. runs/signoff.csv holds its figures.
 
 4 Figures
 =========
