@@ -26,7 +26,8 @@ session of its own:
 
 The passes read a run-time copy of the SEQ Liberty without the condition
 (ENA) + (!ENA * SE) on the ICG clock-to-output arcs (``scripts/icg_liberty.py``),
-which is sign-off's copy of the view but for blank lines. On the r06 block the
+which is sign-off's copy of the view but for blank lines. The script stops
+when it finds no such arc, as it did on the platform's SIMPLE view. On the r06 block the
 flow then read -38.60, -32.49 and -32.66 ps of shift hold at SS, TT and FF,
 sign-off's own figures. That confirms the cause given in the r06 record: on the
 platform's view OpenSTA passed no clock edge through the gate with SE held at 1,
