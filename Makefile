@@ -218,7 +218,7 @@ $(FLOW)/9_4_eco_shift.odb: $(FLOW)/9_3_eco_hold.odb $(STAMPS)/eco_shift.sha
 	$(call run_stage,eco_shift)
 
 # Slew at SS, by drivers of the same footprint, so without routing
-$(eval $(call content_stamp,eco_slew,$(FLOW)/9_4_eco_shift.odb flow/eco_extract.tcl flow/eco_slew.tcl flow/common.tcl $(SDC_FILES)))
+$(eval $(call content_stamp,eco_slew,$(FLOW)/9_4_eco_shift.odb flow/eco_extract.tcl flow/eco_slew.tcl flow/eco_common.tcl flow/common.tcl $(SDC_FILES)))
 $(FLOW)/9_5_eco_slew.odb: $(FLOW)/9_4_eco_shift.odb $(STAMPS)/eco_slew.sha
 	$(call run_extract,9_4_eco_shift)
 	$(call run_stage,eco_slew)

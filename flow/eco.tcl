@@ -6,16 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 
 read_timing_views
-read_db $flow_dir/9_detail_route.odb
-
-# The SPEF of eco_extract.tcl, so that this database keeps the router's
-# patches. It goes in ahead of the SDC, since the port budgets take the mean
-# clock arrival at the time the SDC is read.
-read_spef $flow_dir/9_detail_route.spef
-set ::clock_tree_built 1
-read_constraints
-set_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+read_routed_stage 9_detail_route 9_detail_route
 
 set block [ord::get_db_block]
 

@@ -54,3 +54,54 @@ proc unroute_touched_nets {block before} {
     }
   }
 }
+
+# A routed database with the SPEF of its own extraction. The SPEF goes in
+# ahead of the SDC, since the port budgets take the mean clock arrival at the
+# time the SDC is read.
+proc read_routed_stage {name spef {mode mbist}} {
+  global flow_dir
+  read_db $flow_dir/$name.odb
+  read_spef $flow_dir/$spef.spef
+  set ::clock_tree_built 1
+  read_constraints $mode
+  set_layers
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+}
+
+# Nets with a load pin over the slew limit. A report line that names a
+# violation but does not parse stops the stage.
+proc slew_violator_nets {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+      error "slew report line not understood: $line"
+    }
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+
+# Loads {x y pin} halved at the median of the longer side of their box until
+# each group has at most size loads and a box of at most span (database units)
+# in half perimeter
+proc load_groups {loads size span} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || ([llength $loads] <= $size && $width + $height <= $span)} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                 [load_groups [lrange $sorted $half end] $size $span]]
+}

@@ -43,16 +43,9 @@ foreach master $macro_masters {
   read_liberty $platform/lib/NLDM/$master.lib
 }
 
-read_db $flow_dir/$from.odb
-
-# The SPEF goes in ahead of the SDC, since the port budgets take the mean clock
-# arrival at the time the SDC is read. In the shift pass the nets that the
-# mbist pass changed are unrouted and read no or partial parasitics from it.
-read_spef $flow_dir/[dict get $pass spef].spef
-set ::clock_tree_built 1
-read_constraints [dict get $pass mode]
-set_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# In the shift pass the nets that the mbist pass changed are unrouted and read
+# no or partial parasitics from the SPEF of the electrical pass.
+read_routed_stage $from [dict get $pass spef] [dict get $pass mode]
 
 set block [ord::get_db_block]
 
@@ -115,39 +108,44 @@ if {$eco_pass eq "electrical"} {
       -buffer_name scan_out_buffer$index
   }
 
-  # repair_design reads new nets by wire load and found none of these. A net
-  # whose loads see too much slew on extracted parasitics has its loads split
-  # into groups by row, each behind a buffer at its centre. In run r06 the
-  # router joined the 81 loads of net5516 in a chain, with 118 ps of wire
-  # delay and 0.36 ns of slew at the far end.
-  with_output_to_variable slew_report {
-    report_check_types -max_slew -violators
-  }
-  set split_nets [dict create]
-  foreach line [split $slew_report "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-      set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
-      dict set split_nets [$net getName] $net
+  # Constants get a tie cell beside each load. Synthesis left one TIELO for
+  # 15 loads spread over 135 x 128 um (net _065063_), and in run r07 its one
+  # buffer still saw 351 ps of slew at SS against 320.
+  set tie_masters [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      dict set tie_masters $master 1
     }
   }
-  set group_size 24
-  dict for {name net} $split_nets {
+  foreach master [dict keys $tie_masters] {
+    puts "tie fanout: $master"
+    repair_tie_fanout -verbose [get_lib_pins -of_objects [get_lib_cells $master] -filter "direction == output"]
+  }
+
+  # repair_design reads routed nets by wire load (EST-0027) and left these
+  # over the limit. A net whose loads see too much slew on extracted
+  # parasitics has its loads split, at the median of the longer side of
+  # their box, into groups of at most 24 within 80 um, each behind a buffer
+  # at its centre. In run r06 the router joined the 81 loads of net5516 in a
+  # chain, with 118 ps of wire delay and 0.36 ns of slew at the far end.
+  dict for {name net} [slew_violator_nets] {
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         lassign [$iterm getAvgXY] found x y
-        lappend loads [list $y $x [$iterm getName]]
+        lappend loads [list $x $y [$iterm getName]]
       }
     }
-    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
-    set groups [expr {([llength $loads] + $group_size - 1) / $group_size}]
-    puts "slew: net $name, [llength $loads] loads in $groups groups"
-    for {set group 0} {$group < $groups} {incr group} {
-      set members [lrange $loads [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
-      set x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / double([llength $members]) / [um 1]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 0}]] / double([llength $members]) / [um 1]}]
+    set groups [load_groups $loads 24 [um 80]]
+    puts "slew: net $name, [llength $loads] loads in [llength $groups] groups"
+    set group 0
+    foreach members $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 0}]] / double([llength $members]) / [um 1]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / double([llength $members]) / [um 1]}]
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [lmap load $members {lindex $load 2}] \
         -location [list $x $y] -buffer_name ${name}_split$group -net_name ${name}_split$group
+      incr group
     }
   }
 } else {
