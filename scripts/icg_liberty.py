@@ -25,36 +25,41 @@ def open_text(path):
 
 
 def main(source, target):
-    groups = []
-    arc_type = ""
+    # One frame an open group: its name, its timing_type, and the lines of
+    # its conditions, which are dropped when a delay arc's group closes.
+    frames = []
+    out_lines = []
     dropped = 0
-    with open_text(source) as lines, open(target, "w") as out:
+    with open_text(source) as lines:
         for line in lines:
+            timing = frames and frames[-1]["name"] == "timing"
             typed = ARC_TYPE.match(line)
-            if typed:
-                arc_type = typed.group(1)
-            delay_arc = groups and groups[-1] == "timing" and arc_type.startswith("combinational")
-            if CONDITION.match(line) and delay_arc:
-                dropped += 1
-                out.write("\n")
-                continue
-            out.write(line)
+            if typed and timing:
+                frames[-1]["type"] = typed.group(1)
+            if CONDITION.match(line) and timing:
+                frames[-1]["conditions"].append(len(out_lines))
+            out_lines.append(line)
 
             opened = GROUP.match(line)
             for char in line:
                 if char == "{":
-                    groups.append(opened.group(1) if opened else "")
+                    frames.append({"name": opened.group(1) if opened else "", "type": "", "conditions": []})
                     opened = None
-                    arc_type = ""
                 elif char == "}":
-                    if not groups:
+                    if not frames:
                         sys.exit(f"{source}: unbalanced braces")
-                    groups.pop()
+                    frame = frames.pop()
+                    if frame["type"].startswith("combinational"):
+                        for index in frame["conditions"]:
+                            out_lines[index] = "\n"
+                            dropped += 1
 
-    if groups:
+    if frames:
         sys.exit(f"{source}: unbalanced braces at the end")
     if dropped == 0:
         sys.exit(f"{source}: no conditioned clock gate arc found")
+    with open(target, "w") as out:
+        out.writelines(out_lines)
     print(f"{target}: {dropped} clock gate arcs without condition")
 
 
