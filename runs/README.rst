@@ -38,6 +38,8 @@ r07    ECO passes         +6.95      0.00       +4.74 ps   (none)     0         
 r07    sign-off run       +6.9       (none)     +4.7 ps    (none)     0         71,579 cells    r07_eco.rst
 r07b   sign-off run       +6.9       (none)     +4.7 ps    (none)     0         71,579 cells    r07_eco.rst
 r07c   sign-off run       +6.9       (none)     +4.7 ps    (none)     0         71,579 cells    r07_eco.rst
+r08    ECO passes         +7.43      0.00       (none)     (none)     0         355 ECO cells   r08_eco.rst
+r08    sign-off run       +6.4       (none)     +4.7 ps    (none)     0         71,594 cells    r08_eco.rst
 =====  =================  =========  =========  =========  =========  ========  ==============  ========================
 
 WNS and TNS of r02 are at ideal clocks after placement, those of r03 after the
@@ -56,4 +58,7 @@ corners, with the deck's judged markers. The first r07 row gives the flow's
 own timing on the extraction of the routed ECO result (worst setup at SS,
 worst hold at FF) and the cells that the ECO passes added; the other r07 rows
 give sign-off's figures, before and after the slew stage; r07c is the run
-that passed.
+that passed. Run r08 rebuilt the flow from an empty folder; its first row
+gives the setup ECO's own figure at SS and the cells that the electrical and
+hold passes added (2 clock leaf buffers, 19 tie cells, 4 group buffers, 144
+and 186 hold buffers), its second row sign-off's figures.
