@@ -90,6 +90,10 @@ and GDS (run r08, 1,656 s)::
       u_line_buffer.u_lb_bank0.select_q$_DFF_P_/QN to
       u_line_buffer.u_lb_bank0.u_macro/addr_in[8]
 
+Its size check counted the synthesized logic cells, as in run r06::
+
+    cells  62469 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+
 ``runs/signoff.csv`` holds its figures.
 
 4 Figures
