@@ -408,12 +408,13 @@ picture, so a register write in mid-picture affects only later pictures.
 Every input of both channels is registered at its pin, and the intake works
 on the registered beat or word one cycle later. Its skid buffer holds two
 spare beats, because a beat waits in the port register while the next one can
-still be accepted. The intake computes each word's slot and index and offers
-it to the line buffer on ``lb_write_*`` (valid, ready, slot, index 0 to 95,
-column phase, 39-bit data of 36 sample bits and the 3-bit tag at the top). It sends each information
+still be accepted. The intake computes each word's bank and 11-bit bank address
+(slot x 16 plus the word's rank in its bank) and offers it to the line buffer
+on ``lb_write_*`` (valid, ready, bank, address, 39-bit data of 36 sample bits
+and the 3-bit tag at the top). It sends each information
 word to the tracker on ``info_write_*`` (valid, 8-bit address n mod 256, 2-bit
 data). The line buffer pulses ``lb_word_written`` for each word written into a
-bank. The tracker counts those pulses, so base MB n is resident once
+bank, counted from the registered write enables of the banks. The tracker counts those pulses, so base MB n is resident once
 96 x (n + 1) words have been written and its information word is stored. The
 tracker drives ``base_allowed`` and ``info_allowed``, high while the intake may
 accept the next beat and the next information word. The intake registers them
@@ -828,6 +829,15 @@ No.   Change                                      Reason
       line entry arrays are packed, so that
       synthesis adds no copy of their address
       registers.
+7     The intake works out each word's bank and   Placed timing of r09's RTL was -144.3 ps
+      bank address beside its skid buffer and     at ideal clocks, from the intake's word
+      passes them to the line buffer in place     index through the bank map and the
+      of slot, index and column phase.            pending flag select back to the intake's
+                                                  enables (make check-placed).
+8     The line buffer counts written words from   The same placed report gave -75.7 ps from
+      its registered write enables, one cycle     the horizontal pass's read request
+      later than before.                          through the read arbitration into the
+                                                  written-word count.
 ====  ==========================================  ==========================================
 
 15 Verification

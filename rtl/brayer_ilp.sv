@@ -169,9 +169,8 @@ module brayer_ilp
   cfg_t            intake_cfg;
   logic            lb_write_valid;
   logic            lb_write_ready;
-  logic [6:0]      lb_write_slot;
-  logic [6:0]      lb_write_index;
-  logic [1:0]      lb_write_phase;
+  logic [2:0]      lb_write_bank;
+  logic [10:0]     lb_write_address;
   logic [38:0]     lb_write_data;
   logic            lb_word_written;
   logic            info_write_valid;
@@ -220,9 +219,8 @@ module brayer_ilp
     .framing_error      (framing_error),
     .lb_write_valid     (lb_write_valid),
     .lb_write_ready     (lb_write_ready),
-    .lb_write_slot      (lb_write_slot),
-    .lb_write_index     (lb_write_index),
-    .lb_write_phase     (lb_write_phase),
+    .lb_write_bank      (lb_write_bank),
+    .lb_write_address   (lb_write_address),
     .lb_write_data      (lb_write_data),
     .info_write_valid   (info_write_valid),
     .info_write_address (info_write_address),
@@ -234,32 +232,31 @@ module brayer_ilp
   );
 
   brayer_line_buffer u_line_buffer (
-    .clk             (clk),
-    .core_reset      (core_reset),
-    .lb_write_valid  (lb_write_valid),
-    .lb_write_ready  (lb_write_ready),
-    .lb_write_slot   (lb_write_slot),
-    .lb_write_index  (lb_write_index),
-    .lb_write_phase  (lb_write_phase),
-    .lb_write_data   (lb_write_data),
-    .lb_word_written (lb_word_written),
-    .rd0_valid       (rd0_valid),
-    .rd0_ready       (rd0_ready),
-    .rd0_word        (rd0_word),
-    .rd0_data_valid  (rd0_data_valid),
-    .rd0_data        (rd0_data),
-    .rd1_valid       (rd1_valid),
-    .rd1_ready       (rd1_ready),
-    .rd1_word        (rd1_word),
-    .rd1_data_valid  (rd1_data_valid),
-    .rd1_data        (rd1_data),
-    .bist_select     (bist_select),
-    .bist_ce         (bist_ce),
-    .bist_we         (bist_we),
-    .bist_addr       (bist_addr),
-    .bist_data       (bist_data),
-    .bist_clear      (bist_clear),
-    .bist_fail       (bist_fail[5:0])
+    .clk              (clk),
+    .core_reset       (core_reset),
+    .lb_write_valid   (lb_write_valid),
+    .lb_write_ready   (lb_write_ready),
+    .lb_write_bank    (lb_write_bank),
+    .lb_write_address (lb_write_address),
+    .lb_write_data    (lb_write_data),
+    .lb_word_written  (lb_word_written),
+    .rd0_valid        (rd0_valid),
+    .rd0_ready        (rd0_ready),
+    .rd0_word         (rd0_word),
+    .rd0_data_valid   (rd0_data_valid),
+    .rd0_data         (rd0_data),
+    .rd1_valid        (rd1_valid),
+    .rd1_ready        (rd1_ready),
+    .rd1_word         (rd1_word),
+    .rd1_data_valid   (rd1_data_valid),
+    .rd1_data         (rd1_data),
+    .bist_select      (bist_select),
+    .bist_ce          (bist_ce),
+    .bist_we          (bist_we),
+    .bist_addr        (bist_addr),
+    .bist_data        (bist_data),
+    .bist_clear       (bist_clear),
+    .bist_fail        (bist_fail[5:0])
   );
 
   brayer_tracker u_tracker (

@@ -23,9 +23,8 @@ module brayer_intake
 
   output logic        lb_write_valid,
   input  logic        lb_write_ready,
-  output logic [6:0]  lb_write_slot,
-  output logic [6:0]  lb_write_index,
-  output logic [1:0]  lb_write_phase,
+  output logic [2:0]  lb_write_bank,
+  output logic [10:0] lb_write_address,
   output logic [38:0] lb_write_data,
 
   output logic        info_write_valid,
@@ -192,9 +191,8 @@ module brayer_intake
   // --------------------------------------------------------------------------
 
   typedef struct packed {
-    logic [6:0]  slot;
-    logic [6:0]  index;
-    logic [1:0]  phase;
+    logic [2:0]  bank;
+    logic [10:0] address;
     logic [38:0] data;
   } beat_t;
 
@@ -204,7 +202,9 @@ module brayer_intake
   logic  [1:0] spare_count_next;
   logic        output_free;
 
-  assign incoming    = {base_mb_count[6:0], beat, mb_phase, base_tag_q, base_data_q};
+  // The bank and address are worked out here, off the line buffer's
+  // handshake, because its ready is a select of the bank's pending flag.
+  assign incoming    = {lb_bank(mb_phase, beat), lb_address(base_mb_count[6:0], mb_phase, beat), base_tag_q, base_data_q};
   assign output_free = !lb_write_valid || lb_write_ready;
 
   always_comb begin
@@ -232,9 +232,9 @@ module brayer_intake
   always_ff @(posedge clk) begin
     if (output_free) begin
       if (spare_count != 2'd0) begin
-        {lb_write_slot, lb_write_index, lb_write_phase, lb_write_data} <= spare[0];
+        {lb_write_bank, lb_write_address, lb_write_data} <= spare[0];
       end else if (base_take) begin
-        {lb_write_slot, lb_write_index, lb_write_phase, lb_write_data} <= incoming;
+        {lb_write_bank, lb_write_address, lb_write_data} <= incoming;
       end
     end
   end

@@ -10,9 +10,8 @@ module brayer_line_buffer
 
   input  logic                 lb_write_valid,
   output logic                 lb_write_ready,
-  input  logic [6:0]           lb_write_slot,
-  input  logic [6:0]           lb_write_index,
-  input  logic [1:0]           lb_write_phase,
+  input  logic [2:0]           lb_write_bank,
+  input  logic [10:0]          lb_write_address,
   input  logic [38:0]          lb_write_data,
   output logic                 lb_word_written,
 
@@ -82,18 +81,16 @@ module brayer_line_buffer
   // Pending writes, one word for each bank
   // --------------------------------------------------------------------------
 
-  logic [2:0]          write_bank;
-  logic [10:0]         write_address;
   logic                write_accept;
   logic [LB_BANKS-1:0] pending_valid;
   logic [LB_BANKS-1:0][10:0] pending_address;
   logic [38:0]         pending_data [LB_BANKS];
   logic [LB_BANKS-1:0] bank_read;
   logic [LB_BANKS-1:0] bank_write;
+  logic [LB_BANKS-1:0] macro_ce;
+  logic [LB_BANKS-1:0] macro_we;
 
-  assign write_bank     = lb_bank(lb_write_phase, lb_write_index);
-  assign write_address  = lb_address(lb_write_slot, lb_write_phase, lb_write_index);
-  assign lb_write_ready = !pending_valid[write_bank];
+  assign lb_write_ready = !pending_valid[lb_write_bank];
   assign write_accept   = lb_write_valid && lb_write_ready;
 
   // Reads win, a pending word waits for a cycle in which its bank is idle
@@ -105,7 +102,7 @@ module brayer_line_buffer
       pending_valid <= '0;
     end else begin
       for (int bank = 0; bank < LB_BANKS; bank++) begin
-        if (write_accept && (write_bank == 3'(bank))) begin
+        if (write_accept && (lb_write_bank == 3'(bank))) begin
           pending_valid[bank] <= 1'b1;
         end else if (bank_write[bank]) begin
           pending_valid[bank] <= 1'b0;
@@ -116,22 +113,24 @@ module brayer_line_buffer
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < LB_BANKS; bank++) begin
-      if (write_accept && (write_bank == 3'(bank))) begin
-        pending_address[bank] <= write_address;
+      if (write_accept && (lb_write_bank == 3'(bank))) begin
+        pending_address[bank] <= lb_write_address;
         pending_data[bank]    <= lb_write_data;
       end
     end
   end
 
   // Several banks can write in one cycle, so the pulses are spread out by a
-  // small count. The intake offers one word a cycle, which bounds it.
+  // small count. The intake offers one word a cycle, which bounds it. Writes
+  // are counted from the registered write enables, a cycle after the bank
+  // choice, to keep the count off the read arbitration.
   logic [3:0] unreported;
   logic [3:0] reportable;
 
   always_comb begin
     reportable = unreported;
     for (int bank = 0; bank < LB_BANKS; bank++) begin
-      reportable = reportable + 4'(bank_write[bank]);
+      reportable = reportable + 4'(macro_we[bank]);
     end
   end
 
@@ -149,8 +148,6 @@ module brayer_line_buffer
   // Macro access registers
   // --------------------------------------------------------------------------
 
-  logic [LB_BANKS-1:0] macro_ce;
-  logic [LB_BANKS-1:0] macro_we;
   logic [LB_BANKS-1:0][10:0] macro_address;
   logic [38:0]         macro_wdata [LB_BANKS];
   logic [10:0]         read_address [LB_BANKS];
