@@ -127,6 +127,15 @@ module brayer_texture_v
     return int'(signed'(LINE_TABLE[key][9:4]));
   endfunction
 
+  // Key of the line table and column group for a cycle of the MB
+  function automatic logic [7:0] line_key(input logic ratio, input logic [1:0] row, input logic [6:0] cycle);
+    return {ratio, row, cycle[6], cycle[6] ? {1'b0, cycle[3:1]} : cycle[5:2]};
+  endfunction
+
+  function automatic logic [1:0] column_group(input logic [6:0] cycle);
+    return cycle[6] ? {cycle[4], cycle[0]} : cycle[1:0];
+  endfunction
+
   // For {ratio, q, cycle}: {valid, low groups, high groups, entry[1:0],
   // chroma, line[3:0]} of the read issued in that cycle of the MB. A new
   // tap line is read two cycles before the output line that first needs it.
@@ -310,13 +319,18 @@ module brayer_texture_v
     logic [1:0]        row_q;
     logic [3:0]        slot_q;
     logic [1:0]        high_base_q;
+    logic [5:0]        line_q;
+    logic [1:0]        group_q;
+
+    logic signed [7:0] phase_next;
+    logic              busy_next;
+    logic [6:0]        descriptor_next;
 
     logic              starting;
     logic              active;
     logic              mb_end;
     logic [6:0]        cycle;
     logic              chroma;
-    logic [3:0]        line;
     logic [1:0]        group;
     line_entry_t       line_now;
 
@@ -325,46 +339,54 @@ module brayer_texture_v
     assign mb_end   = busy_q && phase_q == 8'sd95;
     assign cycle    = phase_q[6:0];
     assign chroma   = cycle[6];
-    assign line     = chroma ? {1'b0, cycle[3:1]} : cycle[5:2];
-    assign group    = chroma ? {cycle[4], cycle[0]} : cycle[1:0];
-    assign line_now = LINE_TABLE[{ratio_q, row_q, chroma, line}];
+    assign group    = column_group(cycle);
+    assign line_now = LINE_TABLE[line_key(ratio_q, row_q, cycle)];
 
-    always_ff @(posedge clk) begin
-      if (core_reset) begin
-        busy_q      <= 1'b0;
-        overlap_q   <= 1'b0;
-        phase_q     <= '0;
-        high_base_q <= '0;
-      end else if (!busy_q) begin
-        if (read_current_valid) begin
-          busy_q  <= 1'b1;
-          phase_q <= -8'sd16;
-        end
+    // The reset is part of the next state, so the tap select registered
+    // from it stays in step with phase_q through a reset.
+    always_comb begin
+      busy_next       = busy_q;
+      phase_next      = phase_q + 8'sd1;
+      descriptor_next = {slot_q, ratio_q, row_q};
+      if (!busy_q) begin
+        busy_next       = read_current_valid;
+        phase_next      = read_current_valid ? -8'sd16 : phase_q;
+        descriptor_next = read_current_descriptor;
       end else if (mb_end) begin
-        overlap_q <= 1'b0;
-        phase_q   <= '0;
-        if (!overlap_q) begin
-          busy_q <= 1'b0;
-        end
-      end else begin
-        phase_q <= phase_q + 8'sd1;
-        if (phase_q == 8'sd80) begin
-          overlap_q   <= read_next_valid;
-          high_base_q <= LINE_TABLE[{ratio_q, row_q, 1'b1, 4'd7}][5:4] + 2'd3;
-        end
+        busy_next       = overlap_q;
+        phase_next      = '0;
+        descriptor_next = read_next_descriptor;
+      end
+      if (core_reset) begin
+        busy_next  = 1'b0;
+        phase_next = '0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!busy_q) begin
-        ratio_q <= read_current_descriptor[2];
-        row_q   <= read_current_descriptor[1:0];
-        slot_q  <= read_current_descriptor[6:3];
+      busy_q  <= busy_next;
+      phase_q <= phase_next;
+      slot_q  <= descriptor_next[6:3];
+      ratio_q <= descriptor_next[2];
+      row_q   <= descriptor_next[1:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        overlap_q   <= 1'b0;
+        high_base_q <= '0;
       end else if (mb_end) begin
-        ratio_q <= read_next_descriptor[2];
-        row_q   <= read_next_descriptor[1:0];
-        slot_q  <= read_next_descriptor[6:3];
+        overlap_q <= 1'b0;
+      end else if (busy_q && phase_q == 8'sd80) begin
+        overlap_q   <= read_next_valid;
+        high_base_q <= LINE_TABLE[{ratio_q, row_q, 1'b1, 4'd7}][5:4] + 2'd3;
       end
+    end
+
+    // Tap select and filter phase, one cycle ahead
+    always_ff @(posedge clk) begin
+      line_q  <= LINE_TABLE[line_key(descriptor_next[2], descriptor_next[1:0], phase_next[6:0])][5:0];
+      group_q <= column_group(phase_next[6:0]);
     end
 
     // ------------------------------------------------------------------------
@@ -478,10 +500,10 @@ module brayer_texture_v
 
     always_comb begin
       for (int entry = 0; entry < 4; entry++) begin
-        group_word[entry] = window_q[entry][group];
+        group_word[entry] = window_q[entry][group_q];
       end
       for (int t = 0; t < 4; t++) begin
-        tap_word[t] = group_word[line_now[5:4] + 2'(t)];
+        tap_word[t] = group_word[line_q[5:4] + 2'(t)];
       end
     end
 
@@ -505,16 +527,31 @@ module brayer_texture_v
     end
 
     always_comb begin
-      phase_constant_next[0] = CONSTANT_TABLE[{chroma, line_now[3:0]}];
+      phase_constant_next[0] = CONSTANT_TABLE[{chroma, line_q[3:0]}];
       for (int t = 0; t < 4; t++) begin
-        phase_coefficient_next[0][t] = COEFFICIENT_TABLE[{chroma, line_now[3:0], 2'(t)}];
+        phase_coefficient_next[0][t] = COEFFICIENT_TABLE[{chroma, line_q[3:0], 2'(t)}];
       end
     end
 
+    // Checks
+    logic reset_seen_q;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        reset_seen_q <= 1'b1;
+      end
+    end
+
+    // The select registers hold their power-up value until the first edge,
+    // which can come before the reset, so they are checked from the reset on.
     always_ff @(posedge clk) begin
       if (!core_reset) begin
         assert (!(own_read[9] && fill_read))
           else $error("texture_v read slot used twice");
+        if (reset_seen_q) begin
+          assert (line_q == line_now[5:0] && group_q == group)
+            else $error("texture_v tap select out of step with the sequencer");
+        end
       end
     end
 
