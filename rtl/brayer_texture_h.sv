@@ -389,6 +389,8 @@ module brayer_texture_h
     logic [6:0] descriptor;
   } line_tag_t;
 
+  typedef lb_word_t [2:0] request_t;
+
   logic                 run_q;
   logic                 run_ratio_q;
   logic [1:0]           run_s_q;
@@ -408,6 +410,10 @@ module brayer_texture_h
   logic [3:0]           read_line_q;
   logic                 read_half_q;
   logic [1:0]           read_entry_q;
+  logic                 read_chroma_next;
+  logic [3:0]           read_line_next;
+  logic                 read_half_next;
+  logic [1:0]           read_entry_next;
   logic                 read_fire;
   logic                 read_line_last;
   logic [ENTRIES-1:0]   entry_busy_q;
@@ -454,29 +460,41 @@ module brayer_texture_h
   assign rd0_valid      = run_q && (read_half_q || !entry_busy_q[read_entry_q]);
   assign read_fire      = rd0_valid && rd0_ready;
 
-  always_ff @(posedge clk) begin
+  // Next read state
+  always_comb begin
+    read_half_next   = read_half_q;
+    read_chroma_next = read_chroma_q;
+    read_line_next   = read_line_q;
+    read_entry_next  = read_entry_q;
     if (core_reset) begin
-      read_half_q  <= 1'b0;
-      read_entry_q <= '0;
+      read_half_next  = 1'b0;
+      read_entry_next = '0;
     end else if (mb_start) begin
-      read_half_q   <= 1'b0;
-      read_chroma_q <= 1'b0;
-      read_line_q   <= range_luma[7:4];
+      read_half_next   = 1'b0;
+      read_chroma_next = 1'b0;
+      read_line_next   = range_luma[7:4];
       if (read_fire) begin
-        read_entry_q <= entry_after(read_entry_q);
+        read_entry_next = entry_after(read_entry_q);
       end
     end else if (read_fire) begin
-      read_half_q <= !read_half_q;
+      read_half_next = !read_half_q;
       if (read_half_q) begin
-        read_entry_q <= entry_after(read_entry_q);
+        read_entry_next = entry_after(read_entry_q);
         if (!read_chroma_q && (read_line_q == luma_last_q)) begin
-          read_chroma_q <= 1'b1;
-          read_line_q   <= chroma_first_q;
+          read_chroma_next = 1'b1;
+          read_line_next   = chroma_first_q;
         end else begin
-          read_line_q <= read_line_q + 4'd1;
+          read_line_next = read_line_q + 4'd1;
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_half_q   <= read_half_next;
+    read_chroma_q <= read_chroma_next;
+    read_line_q   <= read_line_next;
+    read_entry_q  <= read_entry_next;
   end
 
   always_ff @(posedge clk) begin
@@ -488,24 +506,56 @@ module brayer_texture_h
   end
 
   // Words of the request
-  always_comb begin
+  function automatic request_t request_words(input logic            chroma,
+                                             input logic            half,
+                                             input logic [3:0]      line,
+                                             input logic            ratio,
+                                             input logic [1:0]      s,
+                                             input logic [1:0]      out,
+                                             input logic [1:0][6:0] slot,
+                                             input logic [1:0][1:0] phase);
+    request_t words;
     for (int k = 0; k < 3; k++) begin
       logic [2:0] layout;
       logic [1:0] window_k;
       logic [6:0] index;
-      window_k = read_chroma_q ? 2'(k) : (read_half_q ? 2'd3 : 2'(k));
-      layout   = WINDOW_TABLE[{run_ratio_q, run_s_q, read_chroma_q, window_k}];
-      if (!read_chroma_q) begin
-        index = {1'b0, read_line_q, layout[1:0]};
-      end else if (!read_half_q) begin
-        index = 7'd64 + {3'b000, read_line_q[2:0], layout[0]};
+      window_k = chroma ? 2'(k) : (half ? 2'd3 : 2'(k));
+      layout   = WINDOW_TABLE[{ratio, s, chroma, window_k}];
+      if (!chroma) begin
+        index = {1'b0, line, layout[1:0]};
+      end else if (!half) begin
+        index = 7'd64 + {3'b000, line[2:0], layout[0]};
       end else begin
-        index = 7'd80 + {3'b000, read_line_q[2:0], layout[0]};
+        index = 7'd80 + {3'b000, line[2:0], layout[0]};
       end
-      rd0_word[k].enable = (layout[2] ? !run_out_b_q : !run_out_a_q) && (read_chroma_q || !read_half_q || k == 0);
-      rd0_word[k].slot   = layout[2] ? run_slot_b_q : run_slot_a_q;
-      rd0_word[k].index  = index;
-      rd0_word[k].phase  = layout[2] ? run_phase_b_q : run_phase_a_q;
+      words[k].enable = !out[layout[2]] && (chroma || !half || k == 0);
+      words[k].slot   = slot[layout[2]];
+      words[k].index  = index;
+      words[k].phase  = phase[layout[2]];
+    end
+    return words;
+  endfunction
+
+  // The words are registered from the next read state to start the line
+  // buffer's bank decode at flip-flops. At mb_start the run values being
+  // loaded are used.
+  always_ff @(posedge clk) begin
+    if (mb_start) begin
+      rd0_word <= request_words(read_chroma_next, read_half_next, read_line_next, job_q.cfg.ratio, s_q,
+                                {out_b_q, out_a_q}, {slot_b_q, slot_a_q}, {phase_b_q, phase_a_q});
+    end else begin
+      rd0_word <= request_words(read_chroma_next, read_half_next, read_line_next, run_ratio_q, run_s_q,
+                                {run_out_b_q, run_out_a_q}, {run_slot_b_q, run_slot_a_q},
+                                {run_phase_b_q, run_phase_a_q});
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!core_reset) begin
+      a_request_words: assert (!rd0_valid
+                               || rd0_word == request_words(read_chroma_q, read_half_q, read_line_q, run_ratio_q, run_s_q,
+                                                            {run_out_b_q, run_out_a_q}, {run_slot_b_q, run_slot_a_q},
+                                                            {run_phase_b_q, run_phase_a_q}));
     end
   end
 
