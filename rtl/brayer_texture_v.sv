@@ -533,25 +533,14 @@ module brayer_texture_v
       end
     end
 
-    // Checks
-    logic reset_seen_q;
-
-    always_ff @(posedge clk) begin
-      if (core_reset) begin
-        reset_seen_q <= 1'b1;
-      end
-    end
-
-    // The select registers hold their power-up value until the first edge,
-    // which can come before the reset, so they are checked from the reset on.
+    // The select registers are checked in the cycles that use them, because
+    // they hold their power-up value until the first edge.
     always_ff @(posedge clk) begin
       if (!core_reset) begin
         assert (!(own_read[9] && fill_read))
           else $error("texture_v read slot used twice");
-        if (reset_seen_q) begin
-          assert (line_q == line_now[5:0] && group_q == group)
-            else $error("texture_v tap select out of step with the sequencer");
-        end
+        assert (!active || (line_q == line_now[5:0] && group_q == group))
+          else $error("texture_v tap select out of step with the sequencer");
       end
     end
 
