@@ -838,6 +838,14 @@ No.   Change                                      Reason
       its registered write enables, one cycle     the horizontal pass's read request
       later than before.                          through the read arbitration into the
                                                   written-word count.
+9     The vertical pass registers its tap         The same report gave -55.2 ps on 25 tap
+      select (line table entry and column         registers, from the sequencer's phase
+      group) from the sequencer's next state.     through the line table into the tap
+                                                  multiplexer's select.
+10    The horizontal pass registers its line      The same report gave -50.5 ps from the
+      buffer read words from its next read        pass's read line through the window
+      state.                                      table and the bank map into the SRAM
+                                                  address registers.
 ====  ==========================================  ==========================================
 
 15 Verification
