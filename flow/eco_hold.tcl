@@ -160,8 +160,11 @@ if {$eco_pass eq "electrical"} {
 }
 global_connect
 
+# The incremental route may leave a few overflows at the new buffers' pins
+# for the detailed route to resolve: run r10's mbist pass stopped on 4 of
+# 673,414 M2 tracks. The stage still fails below if the route keeps a violation.
 legalize_changed_cells $block $before
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -verbose
 unroute_touched_nets $block $before
 
 # The mbist pass leaves its nets to the detailed route of the shift pass.
@@ -174,6 +177,9 @@ if {[dict get $pass route]} {
 
   if {![design_is_routed]} {
     error "nets are left unrouted after the ECO"
+  }
+  if {[file size $flow_dir/reports/[dict get $pass to]_drc.rpt] > 0} {
+    error "the ECO route ends with violations, see [dict get $pass to]_drc.rpt"
   }
 }
 report_design_area
