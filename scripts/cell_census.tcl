@@ -76,9 +76,11 @@ proc hold_name {name} {
   return [regexp {^hold[0-9]+$} $name]
 }
 
-# Port, repair and split buffers
+# Port, repair and split buffers. The resizer names its first load-splitting
+# buffer "split", without a number (run r10).
 proc repair_name {name} {
   return [expr {[regexp {^(input|output|wire|load_slew|max_cap|max_length|fanout|gain|place|rebuffer|split|clone|buffer)[0-9]+$} $name]
+                || $name eq "split"
                 || [regexp {_buffer[_0-9]*$} $name] || [regexp {_split[0-9]+$} $name]}]
 }
 
