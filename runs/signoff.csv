@@ -3,18 +3,18 @@ brayer_ilp,bench_cycles,96612
 brayer_ilp,bench_lanes,4
 brayer_ilp,bench_mb_cycles,96
 brayer_ilp,bench_req_latency,3
-brayer_ilp,bench_row_mb_cycles,126.69
-brayer_ilp,cell_area_um2,9803.8
+brayer_ilp,bench_row_mb_cycles,126.7
+brayer_ilp,cell_area_um2,9831.88
 brayer_ilp,core_area_um2,71985.6
 brayer_ilp,die_area_um2,74336.8
 brayer_ilp,excepted_endpoints,32
 brayer_ilp,exceptions,11
-brayer_ilp,hold_slack_ns,0.003625
+brayer_ilp,hold_slack_ns,0.000892
 brayer_ilp,max_delays_ns,1
 brayer_ilp,mb_rate_vs_lanes,1
 brayer_ilp,period_ns,1
-brayer_ilp,power_mw,54.0761
-brayer_ilp,setup_slack_ns,0.01219
-brayer_ilp,synth_cells,68421
-brayer_ilp,timed_endpoints,86524
-brayer_ilp,wire_length_um,417987
+brayer_ilp,power_mw,54.0902
+brayer_ilp,setup_slack_ns,0.005442
+brayer_ilp,synth_cells,68905
+brayer_ilp,timed_endpoints,86948
+brayer_ilp,wire_length_um,416097
