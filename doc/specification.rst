@@ -735,30 +735,30 @@ register tree after clock tree synthesis, which roughly halves those buffers.
 SLVT cells stay at or below 35% of all cells.
 
 The first estimate of about 50,000 cells was low. At ``LANES`` = 4 the flat
-synthesis of commit bd1502e has 62,868 logic cells (sign-off size check), under
-the ceiling of 1.5 times the plan. The count of each unit, from a mapping of the
-same RTL with hierarchy kept (``make unit-cells``, RVT cells without scan, 59,572
+synthesis of the RTL of commit 77b2c62 has 63,256 logic cells (run r10,
+sign-off size check), under the ceiling of 1.5 times the plan. The count of
+each unit, from a mapping of the same RTL with hierarchy kept (``make unit-cells``, RVT cells without scan, 59,620
 cells in all), is listed below against the first estimate.
 
 =====================  ===============  ==============
 Unit                   First estimate   Mapped cells
 =====================  ===============  ==============
-Residual upsampler     7,000            11,497
-Texture vertical       9,000            10,712
-Texture horizontal     9,000            9,572
-Line buffer            5,000            6,613
-Output                 3,000            6,220
-Tracker                6,000            4,952
-Tile buffers           3,000            3,252
-Intake                 2,000            1,758
+Residual upsampler     7,000            11,458
+Texture vertical       9,000            10,840
+Texture horizontal     9,000            9,682
+Line buffer            5,000            6,591
+Output                 3,000            6,227
+Tracker                6,000            4,927
+Tile buffers           3,000            3,204
+Intake                 2,000            1,695
 SRAM wrappers (12)     none             3,516
 Ping-pong buffer       1,500            916
 Registers              2,500            364
 Memory BIST            3,000            177
-Clock and reset        100              23
+Clock and reset        100              22
 =====================  ===============  ==============
 
-The estimate was low in the three datapath units, which hold 53% of the cells,
+The estimate was low in the three datapath units, which hold 54% of the cells,
 because it left out the multiplexers that pick each lane's four taps from wide
 sample windows and the window registers that feed them (run r01). The output
 stage's 290-bit beat selection and the SRAM wrappers' BIST multiplexers were

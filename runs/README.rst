@@ -42,6 +42,8 @@ r08    ECO passes         +7.43      0.00       (none)     (none)     0         
 r08    sign-off run       +6.4       (none)     +4.7 ps    (none)     0         71,594 cells    r08_eco.rst
 r09    detail placement   -144.3     -10.84     (none)     (none)     (none)    62,868 logic    r09_release.rst
 r09    sign-off run       +12.2      (none)     +3.6 ps    (none)     0         71,805 cells    r09_release.rst
+r10    detail placement   -65.3      -2.75      (none)     (none)     (none)    63,256 logic    r10_release.rst
+r10    sign-off run       +5.4       (none)     +0.9 ps    (none)     0         72,372 cells    r10_release.rst
 =====  =================  =========  =========  =========  =========  ========  ==============  ========================
 
 WNS and TNS of r02 are at ideal clocks after placement, those of r03 after the
