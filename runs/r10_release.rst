@@ -136,7 +136,13 @@ the new build folder had no run-time copies of the fakeram Liberty (``there is
 no file build/macros/fakeram7_2048x39.lib``). ``make macro-views`` wrote them,
 and the run was started again. ``make signoff`` builds them itself.
 
-RELEASE_LINES
+The release run, ``signoff run signoff/brayer_ilp.toml --release -j 14`` on the
+same database and views after the record was committed (about 2,100 s),
+compared the figures with the record and ended with::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS brayer_ilp: 30 passed; not applicable: frozen, antenna, levels, faults
 
 ``make signoff-scripts`` then ran the floorplan and scan-target check on
 ``final.odb`` (every item passed, utilization 52.8%, SLVT 4,870 of 72,372
