@@ -137,7 +137,7 @@ no file build/macros/fakeram7_2048x39.lib``). ``make macro-views`` wrote them,
 and the run was started again. ``make signoff`` builds them itself.
 
 The release run, ``signoff run signoff/brayer_ilp.toml --release -j 14`` on the
-same database and views after the record was committed (about 2,100 s),
+same database and views after the record was committed (about 34 minutes),
 compared the figures with the record and ended with::
 
     PASS  rebuilt      4 of 4 items passed, 1 s
