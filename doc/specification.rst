@@ -737,8 +737,9 @@ SLVT cells stay at or below 35% of all cells.
 The first estimate of about 50,000 cells was low. At ``LANES`` = 4 the flat
 synthesis of the RTL of commit 77b2c62 has 63,256 logic cells (run r10,
 sign-off size check), under the ceiling of 1.5 times the plan. The count of
-each unit, from a mapping of the same RTL with hierarchy kept (``make unit-cells``, RVT cells without scan, 59,620
-cells in all), is listed below against the first estimate.
+each unit, from a mapping of the same RTL with hierarchy kept (``make
+unit-cells``, RVT cells without scan, 59,620 cells in all), is listed below
+against the first estimate.
 
 =====================  ===============  ==============
 Unit                   First estimate   Mapped cells
