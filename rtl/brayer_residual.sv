@@ -902,6 +902,18 @@ module brayer_residual
   // Vertical and horizontal steps
   // --------------------------------------------------------------------------
 
+  logic                               pair_valid;
+  logic [8:0]                         pair_index;
+  logic [3:0]                         pair_slot;
+  logic                               pair_last;
+  logic [LANES-1:0]                   pair_lane_valid;
+  logic [LANES-1:0]                   pair_second;
+  logic [LANES-1:1][2:0]              pair_offset;
+  logic [LANES-1:0][3:0]              pair_weight;
+  logic [1:0][WINDOW-1:0][9:0]        pair_base;
+  logic [1:0][WINDOW-1:0][9:0]        pair_difference;
+  logic [1:0][WINDOW-1:0][3:0]        pair_vertical;
+
   logic                               column_valid;
   logic [8:0]                         column_index;
   logic [3:0]                         column_slot;
@@ -925,13 +937,15 @@ module brayer_residual
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      pair_valid         <= 1'b0;
       column_valid       <= 1'b0;
       tap_valid          <= 1'b0;
       residual_out_valid <= 1'b0;
       output_last        <= 1'b0;
       residual_mb_done   <= 1'b0;
     end else begin
-      column_valid       <= window_valid;
+      pair_valid         <= window_valid;
+      column_valid       <= pair_valid;
       tap_valid          <= column_valid;
       residual_out_valid <= tap_valid;
       output_last        <= tap_valid && tap_last;
@@ -939,16 +953,18 @@ module brayer_residual
     end
   end
 
-  // Vertical step
+  // Line pair and difference
+  // Bottom-only columns carry the bottom line as the base. Their vertical
+  // weight is already zero, so the vertical step needs no select.
   always_ff @(posedge clk) begin
-    column_index      <= window_index;
-    column_slot       <= window_slot;
-    column_last       <= window_last;
-    column_lane_valid <= window_lane_valid;
-    column_second     <= window_second;
-    column_offset     <= window_offset;
-    column_weight     <= window_weight;
-    column_value      <= '0;
+    pair_index      <= window_index;
+    pair_slot       <= window_slot;
+    pair_last       <= window_last;
+    pair_lane_valid <= window_lane_valid;
+    pair_second     <= window_second;
+    pair_offset     <= window_offset;
+    pair_weight     <= window_weight;
+    pair_vertical   <= window_vertical;
     for (int p = 0; p < PARTS; p++) begin
       for (int j = 0; j < WINDOW; j++) begin
         logic signed [9:0] top;
@@ -960,11 +976,26 @@ module brayer_residual
           top    = signed'({window_even[p][j][8], window_even[p][j]});
           bottom = signed'({window_odd[p][j][8], window_odd[p][j]});
         end
-        if (window_use_bottom[p][j]) begin
-          column_value[p][j] <= 13'(bottom) * 16;
-        end else begin
-          column_value[p][j] <= 13'(top) * 16 + 13'(signed'({1'b0, window_vertical[p][j]}) * 13'(bottom - top));
-        end
+        pair_base[p][j]       <= window_use_bottom[p][j] ? bottom : top;
+        pair_difference[p][j] <= bottom - top;
+      end
+    end
+  end
+
+  // Vertical step
+  always_ff @(posedge clk) begin
+    column_index      <= pair_index;
+    column_slot       <= pair_slot;
+    column_last       <= pair_last;
+    column_lane_valid <= pair_lane_valid;
+    column_second     <= pair_second;
+    column_offset     <= pair_offset;
+    column_weight     <= pair_weight;
+    column_value      <= '0;
+    for (int p = 0; p < PARTS; p++) begin
+      for (int j = 0; j < WINDOW; j++) begin
+        column_value[p][j] <= 13'(signed'(pair_base[p][j])) * 16 +
+                              13'(signed'({1'b0, pair_vertical[p][j]})) * 13'(signed'(pair_difference[p][j]));
       end
     end
   end
