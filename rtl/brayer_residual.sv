@@ -801,16 +801,16 @@ module brayer_residual
   logic [LANES-1:0]                   window_second;
   logic [LANES-1:1][2:0]              window_offset;
   logic [LANES-1:0][3:0]              window_weight;
-  logic [1:0][WINDOW-1:0][8:0]        window_even;
-  logic [1:0][WINDOW-1:0][8:0]        window_odd;
-  logic [1:0]                         window_swap;
+  logic [1:0][WINDOW-1:0][8:0]        window_top;
+  logic [1:0][WINDOW-1:0][8:0]        window_bottom;
   logic [1:0][WINDOW-1:0][8:0]        window_even_next;
   logic [1:0][WINDOW-1:0][8:0]        window_odd_next;
   logic [1:0][WINDOW-1:0]             window_use_bottom;
   logic [1:0][WINDOW-1:0][3:0]        window_vertical;
 
   // The line count is even, so store lines alternate in parity. The two lines
-  // of a part come from the even and the odd half and swap after the window.
+  // of a part come from the even and the odd half and are put in order as the
+  // window loads.
   always_comb begin
     part_even_line = '0;
     part_odd_line  = '0;
@@ -870,7 +870,6 @@ module brayer_residual
         window_offset[k] <= 3'(group_entry[k] - part_start[group_second[k]]);
       end
       for (int p = 0; p < PARTS; p++) begin
-        window_swap[p] <= group_part[p].top[0];
         for (int j = 0; j < WINDOW; j++) begin
           logic [4:0] column;
           logic       block8;
@@ -881,8 +880,13 @@ module brayer_residual
                      ((column >= group_boundary) ? group_part[p].t8_right : group_part[p].t8_left);
           at_start = block8 ? (group_part[p].ry8 == 3'd0) : (group_part[p].ry8[1:0] == 2'd0);
           at_end   = block8 ? (group_part[p].ry8 == 3'd7) : (group_part[p].ry8[1:0] == 2'd3);
-          window_even[p][j] <= window_even_next[p][j];
-          window_odd[p][j]  <= window_odd_next[p][j];
+          if (group_part[p].top[0]) begin
+            window_top[p][j]    <= window_odd_next[p][j];
+            window_bottom[p][j] <= window_even_next[p][j];
+          end else begin
+            window_top[p][j]    <= window_even_next[p][j];
+            window_bottom[p][j] <= window_odd_next[p][j];
+          end
           if (group_part[p].clamped) begin
             window_use_bottom[p][j] <= 1'b0;
             window_vertical[p][j]   <= '0;
@@ -969,13 +973,8 @@ module brayer_residual
       for (int j = 0; j < WINDOW; j++) begin
         logic signed [9:0] top;
         logic signed [9:0] bottom;
-        if (window_swap[p]) begin
-          top    = signed'({window_odd[p][j][8], window_odd[p][j]});
-          bottom = signed'({window_even[p][j][8], window_even[p][j]});
-        end else begin
-          top    = signed'({window_even[p][j][8], window_even[p][j]});
-          bottom = signed'({window_odd[p][j][8], window_odd[p][j]});
-        end
+        top    = signed'({window_top[p][j][8], window_top[p][j]});
+        bottom = signed'({window_bottom[p][j][8], window_bottom[p][j]});
         pair_base[p][j]       <= window_use_bottom[p][j] ? bottom : top;
         pair_difference[p][j] <= bottom - top;
       end
