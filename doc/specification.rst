@@ -425,7 +425,9 @@ into ``base_ready`` and ``info_ready``.
 
 The line buffer has two read ports, port 0 for the texture pass (priority) and
 port 1 for the residual path. A request reads up to three words, each named by
-slot, index and column phase (``mb_x mod 3``). Port 0 is always accepted. Port
+slot, index and column phase (``mb_x mod 3``). Port 1 also carries each
+word's bank as a one-hot select (``rd1_bank_select``), zero for a word that is
+not read. Port 0 is always accepted. Port
 1 is accepted when none of its banks is read by port 0 in the same cycle. The
 data of an accepted request is valid, with ``rd<p>_data_valid`` high, in the
 cycle that starts ``LB_READ_LATENCY`` = 3 edges after the accepting edge, in
@@ -847,6 +849,26 @@ No.   Change                                      Reason
       buffer read words from its next read        pass's read line through the window
       state.                                      table and the bank map into the SRAM
                                                   address registers.
+11    The residual unit registers each column's   Placed timing of r10's RTL was -65.3 ps
+      base line and line difference in a stage    at ideal clocks, from the residual unit's
+      of its own, one cycle ahead of the          window register through the line swap,
+      vertical step's product and sum. Its        the difference, the product and the sum
+      results are one cycle later.                into ``column_value``.
+12    The residual unit registers a one-hot       A placed trial of change 11 (run r10's
+      bank select with each read word of port     record) gave -117.4 ps at the enables
+      1. The line buffer takes port 1's ready     of the six banks' data registers (234
+      and its bank choice from those selects,     endpoints), which wait for the bank map
+      and its SRAM address and data registers     of the read words and the port 1 ready.
+      load in every cycle.                        Port 0 keeps its decode in the line
+                                                  buffer, because selects registered by
+                                                  the texture pass put the bank map into
+                                                  its next read state (-191.5 ps in run
+                                                  r11's first trial).
+13    The vertical pass registers the radix-4     A placed trial of changes 11 and 12 (run
+      digits of its tap coefficients in place     r11's record) gave -100.3 ps from the
+      of the coefficients. Digit bits that no     coefficient registers, which fan out to
+      phase changes are constants, as in change   50 loads, through the digit decode into
+      5.                                          the products of the four lanes.
 ====  ==========================================  ==========================================
 
 15 Verification

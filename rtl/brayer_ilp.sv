@@ -189,6 +189,7 @@ module brayer_ilp
   logic            rd1_valid;
   logic            rd1_ready;
   lb_word_t [2:0]  rd1_word;
+  logic [2:0][5:0] rd1_bank_select;
   logic            rd1_data_valid;
   logic [2:0][38:0] rd1_data;
 
@@ -248,6 +249,7 @@ module brayer_ilp
     .rd1_valid        (rd1_valid),
     .rd1_ready        (rd1_ready),
     .rd1_word         (rd1_word),
+    .rd1_bank_select  (rd1_bank_select),
     .rd1_data_valid   (rd1_data_valid),
     .rd1_data         (rd1_data),
     .bist_select      (bist_select),
@@ -410,6 +412,7 @@ module brayer_ilp
     .rd1_valid               (rd1_valid),
     .rd1_ready               (rd1_ready),
     .rd1_word                (rd1_word),
+    .rd1_bank_select         (rd1_bank_select),
     .rd1_data_valid          (rd1_data_valid),
     .rd1_data                (rd1_data),
     .residual_read_done      (residual_read_done),

@@ -24,6 +24,7 @@ module brayer_line_buffer
   input  logic                 rd1_valid,
   output logic                 rd1_ready,
   input  lb_word_t [2:0]       rd1_word,
+  input  logic [2:0][5:0]      rd1_bank_select,
   output logic                 rd1_data_valid,
   output logic [2:0][38:0]     rd1_data,
 
@@ -41,6 +42,10 @@ module brayer_line_buffer
   // --------------------------------------------------------------------------
   // Read request decode
   // --------------------------------------------------------------------------
+
+  // Port 1 brings each word's bank as a one-hot select from its own request
+  // register, because its ready and the bank choice wait on that port's wire
+  // from the residual unit. The binary banks only order the returned words.
 
   logic [2:0]          read0_bank [WORDS];
   logic [2:0]          read1_bank [WORDS];
@@ -62,12 +67,10 @@ module brayer_line_buffer
       read1_address[word] = lb_address(rd1_word[word].slot, rd1_word[word].phase, rd1_word[word].index);
       read0_enable[word]  = rd0_valid && rd0_word[word].enable;
       read1_enable[word]  = rd1_word[word].enable;
+      read1_banks         = read1_banks | rd1_bank_select[word];
       for (int bank = 0; bank < LB_BANKS; bank++) begin
         if (read0_enable[word] && (read0_bank[word] == 3'(bank))) begin
           read0_banks[bank] = 1'b1;
-        end
-        if (read1_enable[word] && (read1_bank[word] == 3'(bank))) begin
-          read1_banks[bank] = 1'b1;
         end
       end
     end
@@ -156,7 +159,7 @@ module brayer_line_buffer
     for (int bank = 0; bank < LB_BANKS; bank++) begin
       read_address[bank] = '0;
       for (int word = WORDS - 1; word >= 0; word--) begin
-        if (read1_accept && read1_enable[word] && (read1_bank[word] == 3'(bank))) begin
+        if (read1_accept && rd1_bank_select[word][bank]) begin
           read_address[bank] = read1_address[word];
         end
       end
@@ -178,16 +181,13 @@ module brayer_line_buffer
     end
   end
 
+  // Address and data load in every cycle, as the macro ignores them while
+  // idle. A pending word holds until its write, so the data register takes
+  // no enable from the read arbitration.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < LB_BANKS; bank++) begin
-      if (bank_read[bank]) begin
-        macro_address[bank] <= read_address[bank];
-      end else if (bank_write[bank]) begin
-        macro_address[bank] <= pending_address[bank];
-      end
-      if (bank_write[bank]) begin
-        macro_wdata[bank] <= pending_data[bank];
-      end
+      macro_address[bank] <= bank_read[bank] ? read_address[bank] : pending_address[bank];
+      macro_wdata[bank]   <= pending_data[bank];
     end
   end
 
@@ -389,10 +389,22 @@ module brayer_line_buffer
     end
   end
 
+  logic read1_select_wrong;
+
+  always_comb begin
+    read1_select_wrong = 1'b0;
+    for (int word = 0; word < WORDS; word++) begin
+      if (rd1_bank_select[word] != lb_bank_select(rd1_word[word].enable, rd1_word[word].phase, rd1_word[word].index)) begin
+        read1_select_wrong = 1'b1;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (!core_reset) begin
       a_port0_banks: assert (!rd0_valid || !read0_collision);
       a_port1_banks: assert (!rd1_valid || !read1_collision);
+      a_port1_select: assert (!rd1_valid || !read1_select_wrong);
       a_report_bound: assert (reportable < 4'd8);
     end
   end

@@ -98,6 +98,14 @@ package brayer_pkg;
     return 3'((4 * phase + lb_bank_offset(index)) % 6);
   endfunction
 
+  function automatic logic [LB_BANKS-1:0] lb_bank_select(input logic enable, input logic [1:0] phase,
+                                                         input logic [6:0] index);
+    logic [LB_BANKS-1:0] select;
+    select = '0;
+    select[lb_bank(phase, index)] = enable;
+    return select;
+  endfunction
+
   // Words share a bank exactly when they share an offset, so the rank of a
   // word among its MB's words in the same bank does not depend on the phase
   function automatic logic [4 * MB_WORDS - 1:0] lb_position_build();

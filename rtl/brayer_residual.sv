@@ -17,6 +17,7 @@ module brayer_residual
   output logic                  rd1_valid,
   input  logic                  rd1_ready,
   output lb_word_t [2:0]        rd1_word,
+  output logic [2:0][5:0]       rd1_bank_select,
   input  logic                  rd1_data_valid,
   input  logic [2:0][38:0]      rd1_data,
   output logic                  residual_read_done,
@@ -327,6 +328,7 @@ module brayer_residual
   logic               load_room;
   logic               load_issue;
   lb_word_t [2:0]     load_request;
+  logic [2:0][5:0]    load_bank_select;
 
   logic                request_raw_valid;
   logic [RAW_BITS-1:0] request_raw_slot;
@@ -383,6 +385,7 @@ module brayer_residual
       load_request[k].phase  = (3'(load_geometry.phase) + 3'(col_select) >= 3'd3) ?
                                2'(3'(load_geometry.phase) + 3'(col_select) - 3'd3) :
                                2'(load_geometry.phase + col_select);
+      load_bank_select[k]    = lb_bank_select(load_request[k].enable, load_request[k].phase, index);
     end
   end
 
@@ -439,6 +442,7 @@ module brayer_residual
     end
     if (load_issue) begin
       rd1_word          <= load_request;
+      rd1_bank_select   <= load_bank_select;
       request_raw_slot  <= load_slot;
       request_raw_chunk <= load_chunk;
       request_raw_last  <= load_last_chunk;

@@ -241,28 +241,66 @@ module brayer_texture_v
 
   localparam constant_table_t CONSTANT_TABLE = constant_table_build();
 
-  // Coefficient bits that no phase of the line table changes are tied, not
-  // registered. Rows outside the picture read phase 0.
+  // The coefficients are recoded in radix 4 ahead of their registers, so the
+  // product stage starts at the digits. Inner taps run to 32, which has no
+  // other bit set, so the top digit takes 32 as a two; outer taps run to 4.
   typedef logic [3:0][5:0] coefficient_set_t;
 
-  function automatic coefficient_set_t coefficient_mask_build(input bit want_value);
-    coefficient_set_t ones;
-    coefficient_set_t zeros;
-    logic [5:0]       magnitude;
+  typedef struct packed {
+    logic negative;
+    logic one;
+    logic two;
+  } digit_t;
+
+  typedef digit_t [3:0][2:0] digit_set_t;
+
+  function automatic digit_t booth_digit(input logic [2:0] bits);
+    digit_t digit;
+    digit.negative = bits[2] && !(bits[1] && bits[0]);
+    digit.one      = bits[1] ^ bits[0];
+    digit.two      = (bits == 3'b011) || (bits == 3'b100);
+    return digit;
+  endfunction
+
+  function automatic digit_set_t digits_of(input coefficient_set_t coefficient);
+    digit_set_t digit;
+    digit = '0;
+    for (int t = 1; t < 3; t++) begin
+      digit[t][0]     = booth_digit({coefficient[t][1:0], 1'b0});
+      digit[t][1]     = booth_digit(coefficient[t][3:1]);
+      digit[t][2].one = coefficient[t][4] ^ coefficient[t][3];
+      digit[t][2].two = (coefficient[t][4] && coefficient[t][3]) || coefficient[t][5];
+    end
+    for (int t = 0; t < 4; t += 3) begin
+      digit[t][0]     = booth_digit({coefficient[t][1:0], 1'b0});
+      digit[t][1].one = coefficient[t][2] ^ coefficient[t][1];
+      digit[t][1].two = coefficient[t][2] && coefficient[t][1];
+    end
+    return digit;
+  endfunction
+
+  // Digit bits that no phase of the line table changes are tied, not
+  // registered. Rows outside the picture read phase 0.
+  function automatic digit_set_t digit_mask_build(input bit want_value);
+    digit_set_t       ones;
+    digit_set_t       zeros;
+    digit_set_t       digit;
+    coefficient_set_t coefficient;
     ones  = '0;
     zeros = '0;
     for (int key = 0; key < 256; key++) begin
       for (int t = 0; t < 4; t++) begin
-        magnitude = COEFFICIENT_TABLE[{1'(key >> 4), LINE_TABLE[key][3:0], 2'(t)}];
-        ones[t]   = ones[t] | magnitude;
-        zeros[t]  = zeros[t] | ~magnitude;
+        coefficient[t] = COEFFICIENT_TABLE[{1'(key >> 4), LINE_TABLE[key][3:0], 2'(t)}];
       end
+      digit = digits_of(coefficient);
+      ones  = ones | digit;
+      zeros = zeros | ~digit;
     end
     return want_value ? ones : ~(ones & zeros);
   endfunction
 
-  localparam coefficient_set_t COEFFICIENT_TIED  = coefficient_mask_build(1'b0);
-  localparam coefficient_set_t COEFFICIENT_VALUE = coefficient_mask_build(1'b1);
+  localparam digit_set_t DIGIT_TIED  = digit_mask_build(1'b0);
+  localparam digit_set_t DIGIT_VALUE = digit_mask_build(1'b1);
 
   // --------------------------------------------------------------------------
   // Tap registers
@@ -279,7 +317,7 @@ module brayer_texture_v
   localparam int PHASE_SETS = (LANES == 4) ? 1 : LANES;
 
   coefficient_set_t [PHASE_SETS-1:0] phase_coefficient_next;
-  coefficient_set_t [PHASE_SETS-1:0] phase_coefficient;
+  digit_set_t [PHASE_SETS-1:0]       phase_digit;
   logic [PHASE_SETS-1:0][21:0]       phase_constant_next;
   logic [PHASE_SETS-1:0][21:0]       phase_constant_q;
 
@@ -287,17 +325,21 @@ module brayer_texture_v
     phase_constant_q <= phase_constant_next;
   end
 
-  for (genvar set = 0; set < PHASE_SETS; set++) begin : g_coefficient
+  for (genvar set = 0; set < PHASE_SETS; set++) begin : g_digit_set
+    digit_set_t digit_next;
+    assign digit_next = digits_of(phase_coefficient_next[set]);
     for (genvar t = 0; t < 4; t++) begin : g_tap
-      for (genvar b = 0; b < 6; b++) begin : g_bit
-        if (COEFFICIENT_TIED[t][b]) begin : g_tied
-          assign phase_coefficient[set][t][b] = COEFFICIENT_VALUE[t][b];
-        end else begin : g_held
-          logic coefficient_q;
-          always_ff @(posedge clk) begin
-            coefficient_q <= phase_coefficient_next[set][t][b];
+      for (genvar d = 0; d < 3; d++) begin : g_digit
+        for (genvar b = 0; b < 3; b++) begin : g_bit
+          if (DIGIT_TIED[t][d][b]) begin : g_tied
+            assign phase_digit[set][t][d][b] = DIGIT_VALUE[t][d][b];
+          end else begin : g_held
+            logic digit_q;
+            always_ff @(posedge clk) begin
+              digit_q <= digit_next[t][d][b];
+            end
+            assign phase_digit[set][t][d][b] = digit_q;
           end
-          assign phase_coefficient[set][t][b] = coefficient_q;
         end
       end
     end
@@ -953,24 +995,10 @@ module brayer_texture_v
   // --------------------------------------------------------------------------
 
   // Every tap value is offset by 32768 and the outer taps are complemented,
-  // so all tap products are positive. The coefficients are recoded in radix
-  // 4 and a negative digit adds the complemented row. The offsets, the row
-  // corrections and the rounding come in as one constant of the phase. The
-  // sum of a sample fits in 22 signed bits, so the filter works modulo 2^22.
-  typedef struct packed {
-    logic negative;
-    logic one;
-    logic two;
-  } digit_t;
-
-  function automatic digit_t booth_digit(input logic [2:0] bits);
-    digit_t digit;
-    digit.negative = bits[2] && !(bits[1] && bits[0]);
-    digit.one      = bits[1] ^ bits[0];
-    digit.two      = (bits == 3'b011) || (bits == 3'b100);
-    return digit;
-  endfunction
-
+  // so all tap products are positive. A negative digit adds the complemented
+  // row. The offsets, the row corrections and the rounding come in as one
+  // constant of the phase. The sum of a sample fits in 22 signed bits, so the
+  // filter works modulo 2^22.
   function automatic logic [21:0] booth_row(input logic [15:0] value, input digit_t digit, input int shift);
     logic [16:0] row;
     row = '0;
@@ -1002,28 +1030,12 @@ module brayer_texture_v
     product_lane_valid_q <= tap_lane_valid_q;
     for (int lane = 0; lane < LANES; lane++) begin
       logic [3:0][15:0] offset_value;
-      logic [3:0][5:0]  coefficient;
-      digit_t [3:0][2:0] digit;
-      coefficient     = phase_coefficient[(PHASE_SETS == 1) ? 0 : lane];
+      digit_set_t       digit;
+      digit           = phase_digit[(PHASE_SETS == 1) ? 0 : lane];
       offset_value[0] = tap_value_q[lane][0] ^ 16'h7fff;
       offset_value[1] = tap_value_q[lane][1] ^ 16'h8000;
       offset_value[2] = tap_value_q[lane][2] ^ 16'h8000;
       offset_value[3] = tap_value_q[lane][3] ^ 16'h7fff;
-
-      // Inner taps run to 32, which has no other bit set, so the top digit
-      // takes 32 as a two; outer taps run to 4
-      digit = '0;
-      for (int t = 1; t < 3; t++) begin
-        digit[t][0]     = booth_digit({coefficient[t][1:0], 1'b0});
-        digit[t][1]     = booth_digit(coefficient[t][3:1]);
-        digit[t][2].one = coefficient[t][4] ^ coefficient[t][3];
-        digit[t][2].two = (coefficient[t][4] && coefficient[t][3]) || coefficient[t][5];
-      end
-      for (int t = 0; t < 4; t += 3) begin
-        digit[t][0]     = booth_digit({coefficient[t][1:0], 1'b0});
-        digit[t][1].one = coefficient[t][2] ^ coefficient[t][1];
-        digit[t][1].two = coefficient[t][2] && coefficient[t][1];
-      end
 
       pair_q[lane][0] <= booth_row(offset_value[1], digit[1][0], 0)
                        + booth_row(offset_value[1], digit[1][1], 2)
