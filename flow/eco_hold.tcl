@@ -162,7 +162,8 @@ global_connect
 
 # The incremental route may leave a few overflows at the new buffers' pins
 # for the detailed route to resolve: run r10's mbist pass stopped on 4 of
-# 673,414 M2 tracks. The stage still fails below if the route keeps a violation.
+# 673,414 M2 tracks. The shift pass's detailed route below fails the stage if
+# it keeps a violation.
 legalize_changed_cells $block $before
 global_route -end_incremental -allow_congestion -verbose
 unroute_touched_nets $block $before
