@@ -105,3 +105,35 @@ proc load_groups {loads size span} {
   return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
                  [load_groups [lrange $sorted $half end] $size $span]]
 }
+
+# The ECO route can stop with DRT-1231 on the pin of a cell that the ECO did not
+# touch: run r11's electrical pass stopped in its third iteration on the SI pin
+# of u_texture_h.job_q[88], 100 um from every edit. The named pin's net loses
+# its wires too and the route starts again, up to four times.
+proc eco_detailed_route {drc_report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $drc_report \
+        -droute_end_iter 64 \
+        -or_seed 1 \
+        -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      error "$message: no routed net found on $pin_name"
+    }
+    set net [$iterm getNet]
+    puts "route attempt $attempt stopped at $pin_name: net [$net getName] is routed again"
+    odb::dbWire_destroy [$net getWire]
+  }
+}

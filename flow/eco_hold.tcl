@@ -170,11 +170,7 @@ unroute_touched_nets $block $before
 
 # The mbist pass leaves its nets to the detailed route of the shift pass.
 if {[dict get $pass route]} {
-  detailed_route \
-    -output_drc $flow_dir/reports/[dict get $pass to]_drc.rpt \
-    -droute_end_iter 64 \
-    -or_seed 1 \
-    -verbose 1
+  eco_detailed_route $flow_dir/reports/[dict get $pass to]_drc.rpt
 
   if {![design_is_routed]} {
     error "nets are left unrouted after the ECO"
