@@ -242,10 +242,28 @@ $(FLOW)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/icg_liberty.py
 	@mkdir -p $(FLOW)/liberty
 	python3 scripts/icg_liberty.py $< $@
 
+# An ECO pass that routes runs again, up to four times in all, while each
+# attempt lists one more pin that the router could not reach (DRT-1231). The
+# list starts empty in every build.
+define run_eco_stage
+	@rm -f $(FLOW)/reports/$(2)_reroute_pins.txt
+	@for attempt in 1 2 3 4; do \
+	  pins=$$(cat $(FLOW)/reports/$(2)_reroute_pins.txt 2>/dev/null | wc -l); \
+	  $(MAKE) --no-print-directory run-stage-once STAGE=$(1) && exit 0; \
+	  now=$$(cat $(FLOW)/reports/$(2)_reroute_pins.txt 2>/dev/null | wc -l); \
+	  [ $$now -gt $$pins ] || exit 1; \
+	  mv $(FLOW)/logs/$(1).log $(FLOW)/logs/$(1)_attempt$$attempt.log; \
+	done; exit 1
+endef
+
+.PHONY: run-stage-once
+run-stage-once:
+	$(call run_stage,$(STAGE))
+
 $(eval $(call content_stamp,eco_electrical,$(FLOW)/9_1_eco.odb flow/eco_electrical.tcl $(ECO_SCRIPTS)))
 $(FLOW)/9_2_eco_electrical.odb: $(FLOW)/9_1_eco.odb $(ICG_LIBS) $(STAMPS)/eco_electrical.sha
 	$(call run_extract,9_1_eco)
-	$(call run_stage,eco_electrical)
+	$(call run_eco_stage,eco_electrical,electrical)
 
 $(eval $(call content_stamp,eco_hold,$(FLOW)/9_2_eco_electrical.odb $(ECO_SCRIPTS)))
 $(FLOW)/9_3_eco_hold.odb: $(FLOW)/9_2_eco_electrical.odb $(STAMPS)/eco_hold.sha
@@ -254,7 +272,7 @@ $(FLOW)/9_3_eco_hold.odb: $(FLOW)/9_2_eco_electrical.odb $(STAMPS)/eco_hold.sha
 
 $(eval $(call content_stamp,eco_shift,$(FLOW)/9_3_eco_hold.odb flow/eco_shift.tcl $(ECO_SCRIPTS)))
 $(FLOW)/9_4_eco_shift.odb: $(FLOW)/9_3_eco_hold.odb $(STAMPS)/eco_shift.sha
-	$(call run_stage,eco_shift)
+	$(call run_eco_stage,eco_shift,shift)
 
 # Slew at SS, by drivers of the same footprint, so without routing
 $(eval $(call content_stamp,eco_slew,$(FLOW)/9_4_eco_shift.odb flow/eco_extract.tcl flow/eco_slew.tcl flow/eco_common.tcl flow/common.tcl $(SDC_FILES)))

@@ -108,32 +108,53 @@ proc load_groups {loads size span} {
 
 # The ECO route can stop with DRT-1231 on the pin of a cell that the ECO did not
 # touch: run r11's electrical pass stopped in its third iteration on the SI pin
-# of u_texture_h.job_q[88], 100 um from every edit. The named pin's net loses
-# its wires too and the route starts again, up to four times.
-proc eco_detailed_route {drc_report} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc $drc_report \
-        -droute_end_iter 64 \
-        -or_seed 1 \
-        -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
-      error $message
-    }
+# of u_texture_h.job_q[88], 100 um from every edit. A second route in the same
+# session kept 28 spacing violations that the first had left, so the pin is
+# written to a list and the stage stops. make runs the stage again in a new
+# session, and the nets of the listed pins lose their wires before the route.
+proc reroute_list {} {
+  global flow_dir eco_pass
+  return $flow_dir/reports/${eco_pass}_reroute_pins.txt
+}
+
+proc unroute_listed_pins {block} {
+  if {![file exists [reroute_list]]} {
+    return
+  }
+  set in [open [reroute_list]]
+  set pin_names [split [string trim [read $in]] "\n"]
+  close $in
+  foreach pin_name $pin_names {
     set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-      error "$message: no routed net found on $pin_name"
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "listed pin $pin_name has no net"
     }
     set net [$iterm getNet]
-    puts "route attempt $attempt stopped at $pin_name: net [$net getName] is routed again"
-    odb::dbWire_destroy [$net getWire]
+    puts "routed again for $pin_name: [$net getName]"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+}
+
+proc eco_detailed_route {drc_report} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $drc_report \
+      -droute_end_iter 64 \
+      -or_seed 1 \
+      -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {[regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+    set out [open [reroute_list] a]
+    puts $out $pin_name
+    close $out
+    error "$message on $pin_name, listed in [reroute_list] for the next attempt"
+  }
+  error $message
 }

@@ -167,6 +167,7 @@ global_connect
 legalize_changed_cells $block $before
 global_route -end_incremental -allow_congestion -verbose
 unroute_touched_nets $block $before
+unroute_listed_pins $block
 
 # The mbist pass leaves its nets to the detailed route of the shift pass.
 if {[dict get $pass route]} {
