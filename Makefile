@@ -247,10 +247,11 @@ $(FLOW)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/icg_liberty.py
 # list starts empty in every build.
 define run_eco_stage
 	@rm -f $(FLOW)/reports/$(2)_reroute_pins.txt
-	@for attempt in 1 2 3 4; do \
-	  pins=$$(cat $(FLOW)/reports/$(2)_reroute_pins.txt 2>/dev/null | wc -l); \
+	@list=$(FLOW)/reports/$(2)_reroute_pins.txt; touch $$list; \
+	for attempt in 1 2 3 4; do \
+	  pins=$$(wc -l < $$list); \
 	  $(MAKE) --no-print-directory run-stage-once STAGE=$(1) && exit 0; \
-	  now=$$(cat $(FLOW)/reports/$(2)_reroute_pins.txt 2>/dev/null | wc -l); \
+	  now=$$(wc -l < $$list); \
 	  [ $$now -gt $$pins ] || exit 1; \
 	  mv $(FLOW)/logs/$(1).log $(FLOW)/logs/$(1)_attempt$$attempt.log; \
 	done; exit 1

@@ -740,19 +740,19 @@ The first estimate of about 50,000 cells was low. At ``LANES`` = 4 the flat
 synthesis of the RTL of commit 77b2c62 has 63,256 logic cells (run r10,
 sign-off size check), under the ceiling of 1.5 times the plan. The count of
 each unit, from a mapping of the same RTL with hierarchy kept (``make
-unit-cells``, RVT cells without scan, 59,620 cells in all), is listed below
+unit-cells``, RVT cells without scan, 58,742 cells in all), is listed below
 against the first estimate.
 
 =====================  ===============  ==============
 Unit                   First estimate   Mapped cells
 =====================  ===============  ==============
-Residual upsampler     7,000            11,458
-Texture vertical       9,000            10,840
-Texture horizontal     9,000            9,682
-Line buffer            5,000            6,591
-Output                 3,000            6,227
-Tracker                6,000            4,927
-Tile buffers           3,000            3,204
+Residual upsampler     7,000            11,546
+Texture vertical       9,000            10,693
+Texture horizontal     9,000            9,736
+Line buffer            5,000            5,671
+Output                 3,000            6,215
+Tracker                6,000            4,955
+Tile buffers           3,000            3,235
 Intake                 2,000            1,695
 SRAM wrappers (12)     none             3,516
 Ping-pong buffer       1,500            916
