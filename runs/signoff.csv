@@ -1,20 +1,20 @@
 name,figure,value
-brayer_ilp,bench_cycles,96612
+brayer_ilp,bench_cycles,96618
 brayer_ilp,bench_lanes,4
 brayer_ilp,bench_mb_cycles,96
 brayer_ilp,bench_req_latency,3
-brayer_ilp,bench_row_mb_cycles,126.7
-brayer_ilp,cell_area_um2,9831.88
+brayer_ilp,bench_row_mb_cycles,126.69
+brayer_ilp,cell_area_um2,9744.51
 brayer_ilp,core_area_um2,71985.6
 brayer_ilp,die_area_um2,74336.8
 brayer_ilp,excepted_endpoints,32
 brayer_ilp,exceptions,11
-brayer_ilp,hold_slack_ns,0.000892
+brayer_ilp,hold_slack_ns,0.004794
 brayer_ilp,max_delays_ns,1
 brayer_ilp,mb_rate_vs_lanes,1
 brayer_ilp,period_ns,1
-brayer_ilp,power_mw,54.0902
-brayer_ilp,setup_slack_ns,0.005442
-brayer_ilp,synth_cells,68905
-brayer_ilp,timed_endpoints,86948
-brayer_ilp,wire_length_um,416097
+brayer_ilp,power_mw,53.9946
+brayer_ilp,setup_slack_ns,0.018473
+brayer_ilp,synth_cells,67216
+brayer_ilp,timed_endpoints,88244
+brayer_ilp,wire_length_um,412961
