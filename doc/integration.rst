@@ -9,7 +9,7 @@ Brayer-ILP integration notes
 1 Design
 ========
 
-Brayer-ILP is a flat ASAP7 block of 72,372 cells after routing (run r10) and
+Brayer-ILP is a flat ASAP7 block of 70,851 cells after routing (run r11) and
 12 SRAMs on a die of 244.296 x 304.290 um, fixed at the RTL freeze. It is
 timed at 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV, and hold is met at FF. The
 reconstruction stage connects on the west edge, the mode decision on the east
@@ -18,7 +18,7 @@ edge. No pin stands on the north edge. A 45 x 45 um keep-out at the north-east
 corner is left to the chip for the process monitor.
 
 The block draws its supply from bumps on a 50 um grid over an M8 and M9 mesh.
-Sign-off run r10 gave SIGNOFF PASS on the block alone, in the four modes func,
+Sign-off run r11 gave SIGNOFF PASS on the block alone, in the four modes func,
 mbist, shift and capture at SS, TT and FF. The port behaviour is given in the
 Brayer-ILP interface datasheet (``doc/interface.rst``), the register map in
 section 3 of the Brayer-ILP inter-layer predictor datasheet
@@ -190,7 +190,8 @@ their pins, so these pins carry no budget in func, mbist and capture.
 
 The block's clock tree is inside the block. Its mean latency to the port
 registers at SS was 345 ps in run r10, with every port register within 15.5 ps
-of the mean. For the
+of the mean. Run r11 rebuilt the tree and did not measure that mean apart.
+Its Liberty models hold its own latency in their arcs. For the
 budgets to hold as counted, the chip's clock reaches the ``clk`` pin about
 that latency ahead of the chip's registers on the other side.
 
@@ -317,7 +318,7 @@ each rail, which is 2.4% at peak power, since static drop is linear in
 current. Peak power is the power of the workload run (alternating intra and
 inter base MBs of noise, requests back to back), with each SRAM taken as
 active at 2.5 mW for each 2048x39 bank and 1.5 mW for each other macro. Run
-r10 measured 54.09 mW on the workload (an estimate).
+r11 measured 54.00 mW on the workload (an estimate).
 
 The block's drop is measured from the bump feed points, each held at the
 supply. The drop of the chip's grid, bumps and package up to those points adds
@@ -325,15 +326,15 @@ to it, and the sum must stay within the limit. The block's drop and the
 share left to the chip at peak power are listed below.
 
 =====  ===============================  ========================================
-Rail   Block's drop at peak (run r10)   Left to the chip at the bumps, at peak
+Rail   Block's drop at peak (run r11)   Left to the chip at the bumps, at peak
 =====  ===============================  ========================================
-VSS    2.10%                            0.30%
-VDD    1.70%                            0.70%
+VSS    2.17%                            0.23%
+VDD    1.77%                            0.63%
 =====  ===============================  ========================================
 
 The worst drop of both rails lies in the 16.2 um channel between the two
-ping-pong SRAMs (``u_pingpong0`` and ``u_pingpong1``), at (141, 103) um
-(``runs/r10_ir_vdd.png`` and ``runs/r10_ir_vss.png``).
+ping-pong SRAMs (``u_pingpong0`` and ``u_pingpong1``), at (141, 104) um
+(``runs/r11_ir_vdd.png`` and ``runs/r11_ir_vss.png``).
 Both macros face the channel with their pins, so the cells that drive and
 capture their 256-bit words are dense there, and the macros on either side
 leave those cells only the part of the grid inside the channel.
@@ -352,8 +353,8 @@ location after placement. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, both on the south edge. Each ``scan_in`` and ``scan_out``
 passes through an AND with ``scan_en`` at its pin, so the pins are 0 outside
 shift. The flops are split into 16 upright strips of equal count, so the chain
-lengths differ by one at most, and run r10 stitched 632 or 633 of its 10,116
-flops a chain. The scan flush simulation of run r10 shifted each chain in 681
+lengths differ by one at most, and run r11 stitched 642 or 643 of its 10,278
+flops a chain. The scan flush simulation of run r11 shifted each chain in 691
 cycles. SDFH
 has an inverted output only, so a chain inverts at every stage.
 
@@ -415,11 +416,11 @@ bump feed points. The items below are left to the chip:
 * The drop of the chip's grid, bumps and package, added to that of section
   5.3.
 * DRC, LVS and antenna checks with the block in the chip. The block's DRC
-  judged sampled windows of the die (155 of 775 in run r10) and not the 15
+  judged sampled windows of the die (155 of 775 in run r11) and not the 14
   rules that the platform's stock blocks break too. The antenna check did not
-  apply in run r10.
+  apply in run r11.
 * The process monitor in the keep-out and its wiring.
-* Scan fault coverage, which run r10 did not judge.
+* Scan fault coverage, which run r11 did not judge.
 
 The LEF abstract and the Liberty models are committed in ``views/``, and the
 sign-off run holds them to the views just built from the same database.
@@ -431,9 +432,9 @@ The SRAM macros are the platform's fakeram views, with typical timing only
 (read data 218 ps after the clock, setup and hold 50 ps), timed with a 10%
 derate. The figures below rest on them and are estimates:
 
-* Setup at SS (+5.4 ps in run r10) and hold at FF (+0.9 ps in run r10) on the
-  paths through an SRAM, among them the BIST paths of mbist.
+* Setup at SS and hold at FF on the paths through an SRAM, among them the
+  BIST paths of mbist (the worst hold path through one, +5.0 ps in run r11).
 * The SRAM arcs of the timing models at SS, TT and FF.
-* The power on the workload (54.09 mW in run r10), with the assumed 2.5 mW and
+* The power on the workload (54.00 mW in run r11), with the assumed 2.5 mW and
   1.5 mW for the macros.
 * The static drop of section 5.3.

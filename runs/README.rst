@@ -44,6 +44,10 @@ r09    detail placement   -144.3     -10.84     (none)     (none)     (none)    
 r09    sign-off run       +12.2      (none)     +3.6 ps    (none)     0         71,805 cells    r09_release.rst
 r10    detail placement   -65.3      -2.75      (none)     (none)     (none)    63,256 logic    r10_release.rst
 r10    sign-off run       +5.4       (none)     +0.9 ps    (none)     0         72,372 cells    r10_release.rst
+r11a   detail placement   -191.5     -8.86      (none)     (none)     (none)    (none)          r11_release.rst
+r11    detail placement   -37.2      -0.40      (none)     (none)     (none)    61,837 logic    r11_release.rst
+r11    electrical ECO     stopped    (none)     (none)     (none)     28        (none)          r11_release.rst
+r11    sign-off run       +18.5      (none)     +4.8 ps    (none)     0         70,851 cells    r11_release.rst
 =====  =================  =========  =========  =========  =========  ========  ==============  ========================
 
 WNS and TNS of r02 are at ideal clocks after placement, those of r03 after the
