@@ -379,9 +379,14 @@ asserted.
 A March C- test of all 12 SRAMs, with backgrounds of all zeros and all ones,
 is started by writing 1 to BIST_CONTROL.START (offset 0x014). The core ports
 behave as in a core reset during the test, and the AXI4-Lite slave keeps
-working. The test takes 20,484 ``clk`` cycles from the edge at which START
-becomes 1 to BIST_DONE. STATUS.BIST_RUNNING (offset 0x008, bit 1) is 1 while
-it runs. A configuration reset aborts it. The result bits are listed below.
+working. Counted from the ``clk`` edge S at which START becomes 1, the core
+readies fall at S + 2 and the datapath takes its reset at S + 3. The test ends
+at S + 20,484, when BIST_RESULT is set, so the 20,484 cycles run to
+BIST_RESULT.DONE. IRQ_STATUS.BIST_DONE is set at the next ``cfg_clk`` edge,
+S + 20,486. The datapath leaves reset at S + 20,485 and the readies rise at
+S + 20,487, so the first transfer is taken at S + 20,488. STATUS.BIST_RUNNING
+(offset 0x008, bit 1) is 1 while the test runs. A configuration reset aborts
+it. The result bits are listed below.
 
 ==============  =======  ========  =============================================================
 Register        Offset   Bits      Meaning

@@ -91,11 +91,13 @@ Window        While the line-buffer slot of the next base MB (n mod 128) still h
 Bank busy     While the next beat goes to a bank whose pending register in the intake is still full
               (section 13, case 1).
 MB end        For two cycles after the last beat of each base MB.
-Picture       While the next base MB belongs to the picture after the next one. At most two pictures
-              are in the block, so a picture of fewer than 64 base MBs does not fill the window.
+Picture       While the next base MB belongs to the picture after the next one, counted from the
+              picture of the newest job released to the paths. Before the first job after a core
+              reset or a memory test, only picture 0 is taken. At most two pictures are in the
+              block, so a picture of fewer than 64 base MBs does not fill the window.
 Reset         From one cycle before the datapath enters a core reset to one cycle after it leaves
               (section 11.2).
-Memory test   During a memory test, with the timing of a core reset (section 12).
+Memory test   During a memory test, at the edges given in section 12.
 ============  ======================================================================================
 
 The rules of this interface are listed below.
@@ -104,7 +106,10 @@ The rules of this interface are listed below.
 Side      Rule
 ========  ============================================================================================
 Source    Sends 96 beats an MB in the order of specification section 4.1, base MBs in raster order,
-          and pictures back to back.
+          and one picture after another.
+Source    May stop after the last base MB of a picture, for any time. The block answers every
+          enhancement MB of the pictures it has taken, and a later picture continues the stream. The
+          rate of section 5 applies again from that picture's first base MB.
 Source    Sends exactly BASE_WIDTH x BASE_HEIGHT base MBs in each picture, as set in the picture's
           latched configuration (section 8.2).
 Source    Sets tag bit 2 on beat 0 of each MB only. Tag bits 0 and 1 are the same on all 96 beats of
@@ -156,10 +161,10 @@ RATIO   Ratio   Cycles per base MB, at most
 1       1.5     190
 ======  ======  ============================
 
-The condition holds across picture boundaries, because pictures follow each
-other without a gap. The last base row of a picture is released column by
-column during its last sweep, so the first row of the next picture arrives at
-the same rate as any other.
+Where the source does not stop between pictures (section 3), the condition
+holds across the picture boundary. The last base row of a picture is released
+column by column during its last sweep, so the first row of the next picture
+arrives at the same rate as any other.
 
 The figures that the block delivers in return are given below. They are the
 figures measured by the testbench.
@@ -170,7 +175,11 @@ Figure          Condition                               Value
 mb_cycles       Source at one beat a cycle, pred_ready  384 / LANES cycles an MB on average (96, 76.8 and
                 high, next request always waiting       64 at LANES 4, 5 and 6)
 row_mb_cycles   Source at the rate of the table above,  At most 128 cycles an MB, averaged over each
-                one request every 128 cycles            enhancement row
+                one request every 128 cycles            enhancement row. Each row is timed from the last
+                                                        beat of the row before it. The first row after a
+                                                        core reset, a memory test or a pause of the
+                                                        source is timed from the first beat of its first
+                                                        response.
 Latency         Head MB complete, no earlier response   pred_valid high with beat 0 at most 8 cycles after
                 outstanding                             the edge that accepts the request
 ==============  ======================================  ==================================================
@@ -270,17 +279,17 @@ Register        Reset value            Behaviour
 ==============  =====================  ======================================================================
 CAPABILITY      0x010A_8000 + LANES    Constant, 0x010A_8004 at LANES 4.
 PICTURE         0x8744_7800            Read back as written, reserved bits as 0. A picture takes the value
-                                       present at the clk edge that accepts its first beat or information
-                                       word, so a write takes effect from the next picture.
+                                       that PICTURE holds after the clk edge that accepts its first beat or
+                                       information word, so a write completed on that edge applies to it.
 STATUS          (live)                 CORE_RESET is 1 while the datapath is held in reset, by a core reset
                                        or by a memory test. BIST_RUNNING is 1 while a test runs.
 IRQ_STATUS      0x0000_0000            A bit is set by its event at the next cfg_clk edge and cleared by
                                        writing 1 to it. An event on the edge of the clearing write leaves the
                                        bit set.
-IRQ_ENABLE      0x0000_0000            Read back as written.
-BIST_CONTROL    0x0000_0000            Writing 1 to START starts a test, unless a test runs or the core reset
-                                       is asserted, when the write has no effect. START reads 1 while the
-                                       test runs.
+IRQ_ENABLE      0x0000_0000            Bits 2:0 read back as written, bits 31:3 as 0.
+BIST_CONTROL    0x0000_0000            Writing 1 to START starts a test, unless a test runs, when the write
+                                       has no effect. A test started while the core reset is asserted runs
+                                       as in case 17 (section 13). START reads 1 while the test runs.
 BIST_RESULT     0x0000_0000            Cleared when a test starts. DONE, FAIL and the failing memory mask are
                                        set when it ends.
 ==============  =====================  ======================================================================
@@ -425,14 +434,29 @@ configuration.
 ==============
 
 A memory test is started by writing 1 to BIST_CONTROL.START (specification
-section 10.3). Seen from the core ports it behaves as a core reset whose edge A
-is the ``clk`` edge at which START becomes 1. The core readies fall at the next
-edge, the datapath takes its reset one edge later, and the picture in flight is
-lost. The test takes 20,484 cycles from the edge at which START becomes 1 to
-BIST_DONE. At its end BIST_RESULT and BIST_DONE
-are set, START and STATUS.BIST_RUNNING read 0, and the datapath leaves reset as
-from edge B of a core reset. The AXI4-Lite slave, ``cfg_phase`` and ``cfg_irq``
-keep working during the test.
+section 10.3). Seen from the core ports it behaves as a core reset, and the
+picture in flight is lost. The sequence is given below, where S is the ``clk``
+edge at which START becomes 1 and E the edge at which the test ends. The test
+takes 20,484 cycles from S to BIST_RESULT.DONE, so E is S + 20,484.
+
+==========  ========================================================  ========================================
+clk edge    Core ports                                                Datapath and registers
+==========  ========================================================  ========================================
+S           Readies still high for two cycles                         START and STATUS.BIST_RUNNING read 1
+S + 2       base_ready, info_ready and req_ready fall. This is the    Running
+            last edge that can accept a transfer.
+S + 3       pred_valid falls. A transfer accepted at S + 2 is         Reset values taken
+            dropped.
+E           Readies still low                                         Test ends. BIST_RESULT is set, and START
+                                                                      and STATUS.BIST_RUNNING read 0.
+E + 1       Readies still low                                         Leaves reset
+E + 2       Readies still low                                         IRQ_STATUS.BIST_DONE set (cfg_clk edge
+                                                                      S + 20,486)
+E + 3       Readies rise. First transfer at E + 4.                    Running
+==========  ========================================================  ========================================
+
+After the test the block expects a new picture, as after a core reset. The
+AXI4-Lite slave, ``cfg_phase`` and ``cfg_irq`` keep working during the test.
 
 13 Concurrent cases
 ===================
@@ -453,14 +477,14 @@ Case   Situation                                 Outcome
        being written
 3      AXI4-Lite write and read of one register  The read returns the value before the write.
        accepted on one cfg_clk edge
-4      Memory test started during traffic        Core readies fall one clk cycle after START is set, and the
-                                                 datapath is reset one cycle later (section 12). The picture in
-                                                 flight is lost. After the test the block restarts at a picture
-                                                 start, and the source and the mode decision must start a new
-                                                 picture.
+4      Memory test started during traffic        Core readies fall at the second clk edge after START becomes
+                                                 1, and the datapath takes its reset at the third (section 12).
+                                                 The picture in flight is lost. After the test the block
+                                                 restarts at a picture start, and the source and the mode
+                                                 decision must start a new picture.
 5      PICTURE written in mid-picture            The picture in flight keeps its latched copy. The new value
                                                  takes effect from the next picture.
-6      PICTURE written at the clk edge that      The picture takes the value before the write.
+6      PICTURE written at the clk edge that      The picture takes the value written.
        accepts a picture's first beat or word
 7      Core reset during a base, information or  A transfer is accepted only while the ready is high. The ready
        request transfer                          falls one cycle before the datapath enters reset, so a transfer
@@ -494,10 +518,13 @@ Case   Situation                                 Outcome
                                                  cfg_clk pulses on every clk edge while both are asserted, and
                                                  the master realigns after the release.
 17     Core or configuration reset while a test  A configuration reset aborts the test. BIST_DONE is not set,
-       runs                                      BIST_RESULT.DONE stays 0, and the test must be started again. A
-                                                 core reset does not stop the test, and the datapath stays in
-                                                 reset until the test ends or the reset pin is released,
-                                                 whichever is later.
+       runs                                      BIST_RESULT.DONE stays 0, and the test must be started again.
+                                                 The datapath then leaves reset at clk edge C + 2 (section
+                                                 11.3), and the core readies rise at C + 4, so the first
+                                                 transfer is at C + 5, or later as after a core reset while
+                                                 rst_n is low. A core reset does not stop the test, and the
+                                                 datapath stays in reset until the test ends or the reset pin
+                                                 is released, whichever is later.
 18     START written while a test runs           No effect.
 19     Base beat and information word of one MB  The order is free, including the same edge.
 20     AW and W transfers of one write           The order is free, including the same edge.

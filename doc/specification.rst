@@ -126,9 +126,9 @@ bit set.
 
 The enhancement width follows from RATIO and BASE_WIDTH: 2 x BASE_WIDTH at
 ratio 2 and 3 x BASE_WIDTH / 2 at ratio 1.5. BASE_WIDTH is 2 to 120 and even at
-ratio 1.5. BASE_HEIGHT is 1 to 255. ENH_HEIGHT is at most 2 x BASE_HEIGHT at
-ratio 2 and at most 3 x BASE_HEIGHT / 2 (rounded up) at ratio 1.5. Values
-outside these ranges give undefined predictions. The full-size settings are
+ratio 1.5. BASE_HEIGHT is 1 to 255. ENH_HEIGHT is 1 to 2 x BASE_HEIGHT at
+ratio 2 and 1 to 3 x BASE_HEIGHT / 2 (rounded up) at ratio 1.5. Values outside
+these ranges give undefined predictions. The full-size settings are
 120, 68 and 135 at ratio 2 and 120, 68 and 102 at ratio 1.5.
 
 The memory BIST failing memory mask has one bit for each SRAM in this order:
@@ -157,7 +157,9 @@ Cr         80 + 2 x l + c         16
 Sample k of a beat (bits 9k+8:9k) is the sample in column 4c + k. An intra MB
 carries its reconstruction (0 to 255, bit 8 clear). An inter MB carries its
 residual in two's complement (-256 to 255). Base MBs arrive in raster order
-within a picture, and pictures follow each other without a gap.
+within a picture. The next picture follows without a gap unless the source
+stops after a picture's last base MB, which the interface datasheet allows
+(section 3).
 
 The tag of each beat is stored with the samples. Bit 0 is 1 for an intra MB,
 bit 1 is 1 where the MB uses the 8x8 luma transform, and bit 2 is 1 on beat 0
@@ -332,7 +334,7 @@ Ratio    Enhancement row      Base MB rows read
 The line buffer holds 128 base MBs. Base MB n of the stream (counted across
 pictures) goes to slot n mod 128. A base row stays resident until the last
 enhancement row that reads it, its last sweep, has passed it: MB (r, c) is
-released once every job up to the first job of that sweep that no longer needs
+released once every job before the first job of that sweep that no longer needs
 column c has finished reading. The intake holds ``base_ready`` and
 ``info_ready`` low while the next MB's slot still holds a base MB that is not
 released. The last sweep of row r is 2r + 1 at ratio 2 (the last row of the
@@ -343,17 +345,21 @@ ratio 1.5.
 ---------------
 
 A base row must stay whole until its last sweep starts, so the next row has to
-arrive during that one sweep, and at a picture start the first base row fills an
-empty line buffer while the mode decision is already waiting. The reconstruction
-stage must therefore deliver, while ``base_ready`` is high, one base MB every
-190 cycles or faster at ratio 1.5 and every 253 cycles or faster at ratio 2.
-These are the slowest source periods at which the reference model keeps every
-enhancement row within the mode decision's 128-cycle slot, over two full-size
-pictures with requests back to back. The first rows of a picture set both
-figures. Once running, sweep 3j + 1 alone would allow 205 cycles at ratio 1.5
-(112 MBs of row 2j + 1 during 180 enhancement MBs of 128 cycles), and the seam
-into the next picture allows about 400 cycles at ratio 2. A slower source
-stretches the sweep beyond the slot, which the ten tile slots cannot hide.
+arrive during that one sweep. After a core reset, a memory test or a pause of
+the source, the first base row fills an empty line buffer, and the first
+enhancement row can go no faster than that base row arrives. That enhancement
+row is timed from its first response (interface datasheet, section 5), so the
+wait for the first base row is the enhancement layer's lag and lies outside the
+slot. The reconstruction stage must therefore deliver, while ``base_ready`` is
+high, one base MB every 190 cycles or faster at ratio 1.5 and every 253 cycles
+or faster at ratio 2. These are the slowest source periods at which the
+reference model keeps every enhancement row within the mode decision's
+128-cycle slot, over two full-size pictures with requests back to back. The
+first rows after such a start set both figures. Once running, sweep 3j + 1
+alone would allow 205 cycles at ratio 1.5 (112 MBs of row 2j + 1 during 180
+enhancement MBs of 128 cycles), and the seam into the next picture allows about
+400 cycles at ratio 2. A slower source stretches the sweep beyond the slot,
+which the ten tile slots cannot hide.
 
 6.3 Requests
 ------------
@@ -395,12 +401,14 @@ written and tested apart. Signal names are those of the RTL. Types are in
 7.1 Picture configuration
 -------------------------
 
-``cfg_t`` holds RATIO, BASE_WIDTH, BASE_HEIGHT and ENH_HEIGHT. The register unit
-drives ``picture_cfg`` (cfg_clk domain, read on clk). The intake copies it when
-it accepts the first beat or information word of a picture and passes the copy
-to the tracker as ``intake_cfg``. The tracker takes that copy when it releases
-the first job of a picture, and every job carries the configuration of its own
-picture, so a register write in mid-picture affects only later pictures.
+``cfg_t`` holds RATIO, BASE_WIDTH, BASE_HEIGHT and ENH_HEIGHT. The register
+unit drives ``picture_cfg`` (cfg_clk domain, read on clk). The intake copies it
+one clk edge after it accepts the first beat or information word of a picture,
+so a write completed on the accepting edge applies to that picture, and passes
+the copy to the tracker as ``intake_cfg``. The tracker takes that copy when it
+releases the first job of a picture, and every job carries the configuration of
+its own picture, so a register write in mid-picture affects only later
+pictures.
 
 7.2 Intake to line buffer and tracker
 -------------------------------------
@@ -584,13 +592,14 @@ latched configuration.
 ----------------
 
 Writing 1 to BIST_CONTROL.START runs a March C- test of all 12 SRAMs at speed,
-with backgrounds of all zeros and all ones. From the next core cycle the core
-ready ports are low, and one cycle later the datapath is held in reset, so no
-core port accepts a transfer and a picture in flight is dropped. The SRAM
-wrappers then switch to the BIST engine. When the test ends, BIST_RESULT and
-BIST_DONE are set, the wrappers switch back, and the datapath leaves reset as
-after a core reset. The test takes 20,484 cycles from the edge at which START
-becomes 1 to BIST_DONE.
+with backgrounds of all zeros and all ones. Where S is the clk edge at which
+START becomes 1, the core ready ports fall at S + 2 and the datapath takes its
+reset at S + 3, so a picture in flight is dropped. The SRAM wrappers switch to
+the BIST engine for the test and back after it. The test ends at edge E,
+S + 20,484, when BIST_RESULT is set, so the 20,484 cycles run to
+BIST_RESULT.DONE. IRQ_STATUS.BIST_DONE follows at the next cfg_clk edge,
+S + 20,486. The datapath leaves reset one edge after E, and the ready ports
+rise at E + 3, so the first transfer is taken at E + 4.
 
 10.4 Modes
 ----------
