@@ -174,7 +174,7 @@ package brayer_pkg;
   // Positions in 1/16 base sample
   // --------------------------------------------------------------------------
 
-  // ratio 2: 8x - 4; ratio 1.5: 32 (x div 3) + d[x mod 3], d = -3, 8, 18
+  // ratio 2: 8x - 4; ratio 1.5: 32 (x div 3) + d[x mod 3], d = -3, 8, 19
   function automatic logic signed [15:0] base_position(input logic ratio, input logic [11:0] x);
     logic [11:0] third;
     logic [1:0]  remainder;
@@ -186,7 +186,7 @@ package brayer_pkg;
     case (remainder)
       2'd0:    return 16'(signed'({4'd0, third}) * 32 - 3);
       2'd1:    return 16'(signed'({4'd0, third}) * 32 + 8);
-      default: return 16'(signed'({4'd0, third}) * 32 + 18);
+      default: return 16'(signed'({4'd0, third}) * 32 + 19);
     endcase
   endfunction
 

@@ -68,9 +68,9 @@ module brayer_residual
   // Offset of sample z from the anchor in 1/16 base sample
   function automatic logic signed [9:0] position_offset(input logic ratio, input logic [4:0] z);
     logic signed [9:0] table_value [18];
-    table_value = '{-10'sd3, 10'sd8, 10'sd18, 10'sd29, 10'sd40, 10'sd50, 10'sd61, 10'sd72, 10'sd82,
-                    10'sd93, 10'sd104, 10'sd114, 10'sd125, 10'sd136, 10'sd146, 10'sd157, 10'sd168,
-                    10'sd178};
+    table_value = '{-10'sd3, 10'sd8, 10'sd19, 10'sd29, 10'sd40, 10'sd51, 10'sd61, 10'sd72, 10'sd83,
+                    10'sd93, 10'sd104, 10'sd115, 10'sd125, 10'sd136, 10'sd147, 10'sd157, 10'sd168,
+                    10'sd179};
     if (!ratio) begin
       return 10'(signed'({5'd0, z}) * 8 - 4);
     end
