@@ -107,16 +107,17 @@ module brayer_regs
   // Handshakes
   // --------------------------------------------------------------------------
 
-  // Ready rises one edge after valid is seen. Valid may not fall before its
-  // handshake, so the ready register alone marks the transfer, and the
-  // captured address and data are those of the transfer.
+  // Ready rises one edge after valid is seen, and the transfer is the edge at
+  // which ready meets valid. A master in its own reset can drop valid while
+  // ready is high, and then no transfer takes place. The address and data
+  // registers hold what was seen with valid on the edge before.
   logic write_ready;
   logic read_ready;
   logic write_fire;
   logic read_fire;
 
-  assign write_fire = write_ready;
-  assign read_fire  = read_ready;
+  assign write_fire = write_ready && axi_awvalid && axi_wvalid;
+  assign read_fire  = read_ready && axi_arvalid;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_port_hold) begin
