@@ -81,34 +81,59 @@ module brayer_line_buffer
   assign read1_accept = rd1_valid && rd1_ready;
 
   // --------------------------------------------------------------------------
-  // Pending writes, one word for each bank
+  // Pending writes, a short queue for each bank
   // --------------------------------------------------------------------------
 
-  logic                write_accept;
-  logic [LB_BANKS-1:0] pending_valid;
-  logic [LB_BANKS-1:0][10:0] pending_address;
-  logic [38:0]         pending_data [LB_BANKS];
-  logic [LB_BANKS-1:0] bank_read;
-  logic [LB_BANKS-1:0] bank_write;
-  logic [LB_BANKS-1:0] macro_ce;
-  logic [LB_BANKS-1:0] macro_we;
+  // Reads win, so a word waits in its bank's queue for a cycle in which that
+  // bank is idle. Two entries let the intake go on while a word waits out a
+  // run of reads. The data registers load only from the intake, and the
+  // read arbitration moves only the head pointer, to keep it off the data.
+  localparam int QUEUE = 2;
 
-  assign lb_write_ready = !pending_valid[lb_write_bank];
+  logic                            write_accept;
+  logic [LB_BANKS-1:0][QUEUE-1:0]  entry_valid;
+  logic [10:0]                     entry_address [LB_BANKS][QUEUE];
+  logic [38:0]                     entry_data [LB_BANKS][QUEUE];
+  logic [LB_BANKS-1:0]             queue_head;
+  logic [LB_BANKS-1:0]             queue_tail;
+  logic [LB_BANKS-1:0]             queue_full;
+  logic [LB_BANKS-1:0]             pending_valid;
+  logic [10:0]                     pending_address [LB_BANKS];
+  logic [38:0]                     pending_data [LB_BANKS];
+  logic [LB_BANKS-1:0]             bank_read;
+  logic [LB_BANKS-1:0]             bank_write;
+  logic [LB_BANKS-1:0]             macro_ce;
+  logic [LB_BANKS-1:0]             macro_we;
+
+  always_comb begin
+    for (int bank = 0; bank < LB_BANKS; bank++) begin
+      queue_full[bank]      = &entry_valid[bank];
+      pending_valid[bank]   = |entry_valid[bank];
+      pending_address[bank] = entry_address[bank][queue_head[bank]];
+      pending_data[bank]    = entry_data[bank][queue_head[bank]];
+    end
+  end
+
+  assign lb_write_ready = !queue_full[lb_write_bank];
   assign write_accept   = lb_write_valid && lb_write_ready;
 
-  // Reads win, a pending word waits for a cycle in which its bank is idle
   assign bank_read  = read0_banks | (read1_accept ? read1_banks : '0);
   assign bank_write = pending_valid & ~bank_read;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      pending_valid <= '0;
+      entry_valid <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
     end else begin
       for (int bank = 0; bank < LB_BANKS; bank++) begin
+        if (bank_write[bank]) begin
+          entry_valid[bank][queue_head[bank]] <= 1'b0;
+          queue_head[bank] <= !queue_head[bank];
+        end
         if (write_accept && (lb_write_bank == 3'(bank))) begin
-          pending_valid[bank] <= 1'b1;
-        end else if (bank_write[bank]) begin
-          pending_valid[bank] <= 1'b0;
+          entry_valid[bank][queue_tail[bank]] <= 1'b1;
+          queue_tail[bank] <= !queue_tail[bank];
         end
       end
     end
@@ -117,8 +142,8 @@ module brayer_line_buffer
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < LB_BANKS; bank++) begin
       if (write_accept && (lb_write_bank == 3'(bank))) begin
-        pending_address[bank] <= lb_write_address;
-        pending_data[bank]    <= lb_write_data;
+        entry_address[bank][queue_tail[bank]] <= lb_write_address;
+        entry_data[bank][queue_tail[bank]]    <= lb_write_data;
       end
     end
   end
