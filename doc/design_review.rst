@@ -81,7 +81,7 @@ R8     Minor      The residual path reads up to 72 words  Figure corrected.     
                   an MB at ratio 1.5, not 48.
 R9     Minor      Reads win, so a released MB could read  An MB counts as resident only once all    test=behind. Assertion in the
                   a word that is still waiting in the     its words are written.                    tracker.
-                  intake's pending register.
+                  line buffer's write queue.
 R10    Minor      The hold buffers at the 1,200 SRAM      LANES is set on synthesized logic cells.  Run records.
                   inputs were left out of the size.       Hold buffers and the clock tree are
                                                           reported apart, and the SRAM clock pins

@@ -88,8 +88,8 @@ Condition     Holds base_ready low
 ============  ======================================================================================
 Window        While the line-buffer slot of the next base MB (n mod 128) still holds a base MB that
               is not released (specification section 6.1).
-Bank busy     While the next beat goes to a bank whose pending register in the intake is still full
-              (section 13, case 1).
+Bank busy     While the next beat goes to a bank whose write queue of two words is full (section 13,
+              case 1).
 MB end        For two cycles after the last beat of each base MB.
 Picture       While the next base MB belongs to the picture after the next one, counted from the
               picture of the newest job released to the paths. Before the first job after a core
@@ -467,11 +467,11 @@ Where the order is free, either order gives the same result.
 =====  ========================================  ================================================================
 Case   Situation                                 Outcome
 =====  ========================================  ================================================================
-1      Intake write and texture or residual      The read wins. The word waits in the bank's pending register and
-       read on one line-buffer bank in one       is written in the first cycle without a read of that bank.
-       cycle                                     Nothing is visible at the ports except that base_ready can be
-                                                 low for a cycle while the next beat needs the same full pending
-                                                 register.
+1      Intake write and texture or residual      The read wins. The word waits in the bank's write queue of two
+       read on one line-buffer bank in one       words and is written in the first cycle without a read of that
+       cycle                                     bank. Nothing is visible at the ports except that base_ready can
+                                                 be low for a cycle while the queue of the next beat's bank is
+                                                 full.
 2      Request for an MB that is still being     The request is held, and beat 0 follows once the MB is complete
        computed or whose base MBs are still      in the tile buffers. Nothing is sent early.
        being written

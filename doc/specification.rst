@@ -231,10 +231,15 @@ Positions are in 1/16 of a base sample. For an enhancement sample at column x
 (or line y) of a plane, the base position is
 
 * ratio 2: ``p = 8x - 4``
-* ratio 1.5: ``p = 32 (x div 3) + d[x mod 3]`` with ``d = -3, 8, 18``
+* ratio 1.5: ``p = 32 (x div 3) + d[x mod 3]`` with ``d = -3, 8, 19``
 
-which is ``floor((32x - 8) / 3)``. The same formula holds for luma and chroma,
-each on its own sample grid. The integer tap ``i = p >> 4`` (floor) and the
+These are the reference-layer sample locations of ITU-T H.264 Annex G
+(derivation of reference layer sample locations used in resampling), whose
+``addX`` term rounds to the nearest 1/16 sample, so the ratio 1.5 position is
+``(32x - 8) / 3`` rounded to the nearest integer. For 1,920 to 2,880 luma
+samples (``shiftX`` 20, ``scaleX`` 699,051, ``addX`` 382,293, ``deltaX`` 8),
+x = 0 to 5 gives -3, 8, 19, 29, 40 and 51. The same formula holds for luma and
+chroma, each on its own sample grid. The integer tap ``i = p >> 4`` (floor) and the
 phase ``f = p & 15``. The reference sample is ``r = (p + 8) >> 4``, clamped to
 the plane (0 to 16 x BASE_WIDTH - 1 for luma columns, 0 to 8 x BASE_WIDTH - 1
 for chroma columns, and the same for lines with BASE_HEIGHT). The base MB that
@@ -439,8 +444,10 @@ not read. Port 0 is always accepted. Port
 1 is accepted when none of its banks is read by port 0 in the same cycle. The
 data of an accepted request is valid, with ``rd<p>_data_valid`` high, in the
 cycle that starts ``LB_READ_LATENCY`` = 3 edges after the accepting edge, in
-request order. Reads win over intake writes. The
-intake holds one pending word for each bank until its bank is free.
+request order. Reads win over intake writes. A
+word of the intake waits in its bank's write queue of two words until the bank
+is free, and the intake is held while the queue of its next word's bank is
+full.
 
 7.4 Jobs
 --------
@@ -878,6 +885,27 @@ No.   Change                                      Reason
       of the coefficients. Digit bits that no     coefficient registers, which fan out to
       phase changes are constants, as in change   50 loads, through the digit decode into
       5.                                          the products of the four lanes.
+14    Ratio 1.5 positions take d = -3, 8, 19      With PICTURE at ratio 1.5, BASE_WIDTH 2,
+      (section 5.2) in the position function      BASE_HEIGHT 1 and ENH_HEIGHT 2, texture
+      and in the residual unit's offset table,    sample 37 of MB (0, 0) (luma line 2,
+      as ITU-T H.264 Annex G gives them.          column 5) was 79 from phase 2, where the
+                                                  standard's position 19 gives 78 from
+                                                  phase 3. Every column and line with
+                                                  x mod 3 = 2 differed, in both paths.
+15    An AXI4-Lite transfer needs valid as well   A write to BIST_CONTROL.START whose
+      as ready on its edge.                       valids the master withdrew in its own
+                                                  reset (cfg_rst_n), while the readies
+                                                  were high, was answered and carried
+                                                  out, and the memory test held the core
+                                                  readies low for 4 cycles and reset the
+                                                  datapath without a core reset.
+16    Each line-buffer bank has a write queue     On a 120 x 2 base picture with no
+      of two words in place of one pending        requests, the first 128 base MBs took
+      word (section 7.3).                         13,611 cycles, with base_ready low for
+                                                  1,068 cycles in runs of 2 and 3 while
+                                                  the first jobs read the banks, against
+                                                  96 beats in 98 cycles (interface
+                                                  datasheet section 3).
 ====  ==========================================  ==========================================
 
 15 Verification
