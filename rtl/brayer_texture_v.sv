@@ -140,8 +140,8 @@ module brayer_texture_v
   // chroma, line[3:0]} of the read issued in that cycle of the MB. A new
   // tap line is read two cycles before the output line that first needs it.
   // The first Cb lines are read in cycles 61 and 62, the first Cr lines in
-  // cycles 65 and 67, and the fill of the next MB takes the odd cycles from
-  // 81 and cycles 93 to 95, so no two reads share a cycle.
+  // cycles 65 and 67, and the fill of the next MB takes the odd cycles 85 to
+  // 91 and cycles 93 to 95, so no two reads share a cycle.
   typedef logic [9:0] read_entry_t;
   typedef read_entry_t read_table_t [1024];
 
@@ -352,7 +352,7 @@ module brayer_texture_v
     // ------------------------------------------------------------------------
 
     // The phase counts from -16 while the window is filled for an MB that
-    // follows an idle gap. From cycle 81 of an MB the fill of the next MB
+    // follows an idle gap. From cycle 85 of an MB the fill of the next MB
     // runs in the free read slots, so the next MB starts without a gap.
     logic signed [7:0] phase_q;
     logic              busy_q;
@@ -413,13 +413,16 @@ module brayer_texture_v
       row_q   <= descriptor_next[1:0];
     end
 
+    // The overlap is decided at cycle 84, just ahead of the first fill read.
+    // At ratio 1.5 the horizontal pass completes the next buffer only about
+    // 82 cycles after this MB's buffer was released.
     always_ff @(posedge clk) begin
       if (core_reset) begin
         overlap_q   <= 1'b0;
         high_base_q <= '0;
       end else if (mb_end) begin
         overlap_q <= 1'b0;
-      end else if (busy_q && phase_q == 8'sd80) begin
+      end else if (busy_q && phase_q == 8'sd84) begin
         overlap_q   <= read_next_valid;
         high_base_q <= LINE_TABLE[{ratio_q, row_q, 1'b1, 4'd7}][5:4] + 2'd3;
       end
@@ -448,7 +451,7 @@ module brayer_texture_v
     logic        write_low_q;
     logic        write_high_q;
 
-    // Fill steps 1, 3, 5 and 7 load the low groups of the four entries.
+    // Fill steps 5, 7, 9 and 11 load the low groups of the four entries.
     // Steps 13 to 15 and cycle 0 load the high groups, starting with the
     // entry that the last Cr lines of the previous MB released first.
     always_comb begin
@@ -458,14 +461,14 @@ module brayer_texture_v
         fill_ratio = ratio_q;
         fill_row   = row_q;
       end else begin
-        fill_valid = overlap_q && phase_q > 8'sd80;
+        fill_valid = overlap_q && phase_q > 8'sd84;
         fill_step  = 4'(phase_q - 8'sd80);
         fill_ratio = read_next_descriptor[2];
         fill_row   = read_next_descriptor[1:0];
       end
-      fill_low = fill_step[3] == 1'b0 && fill_step[0];
+      fill_low = fill_step[0] && fill_step >= 4'd5 && fill_step <= 4'd11;
       if (fill_low) begin
-        fill_entry = fill_step[2:1];
+        fill_entry = 2'((fill_step - 4'd5) >> 1);
       end else begin
         fill_entry = high_base_q + 2'(fill_step - 4'd13);
       end
