@@ -535,7 +535,18 @@ flattened order, so the rate holds for every ``LANES`` and MBs follow each
 other without a gap. The vertical texture pass and the residual path set the
 rate. The horizontal pass produces at most 12 luma and 7 chroma intermediate
 lines an MB after the lines are clamped to the texture row, which is 304
-samples and 76 cycles at 4 lanes.
+samples and 76 cycles at 4 lanes. It starts an MB only when the vertical pass
+releases a ping-pong buffer, at cycle 95 of the MB that the vertical pass is
+reading, and at ratio 1.5 and 4 lanes the 19 lines are written by cycle 81 of
+the next MB. The vertical pass decides at cycle 84 whether the next buffer is
+full, and its first reads of that buffer fall in cycles 85 to 95, so the next
+MB follows without a gap.
+
+At ratio 1.5 each row 3j + 1 needs two base MBs for every three enhancement
+MBs, and the intake takes 98 cycles a base MB, so such a row takes at least
+2 x 98 / 3 = 65.3 cycles an MB. Below 6 lanes this is faster than the paths.
+At 6 lanes it sets the pace of those rows, which take up to 66 cycles an MB,
+and a picture averages about 64.3.
 
 The latency from a request to the first prediction beat, for an MB already in
 the tile buffers, is budgeted in the table below from the edge that accepts the
@@ -906,6 +917,15 @@ No.   Change                                      Reason
                                                   the first jobs read the banks, against
                                                   96 beats in 98 cycles (interface
                                                   datasheet section 3).
+17    The vertical texture pass decides at        At ratio 1.5, LANES 4, BASE_WIDTH 120,
+      cycle 84 of an MB, not 80, whether the      BASE_HEIGHT 4 and ENH_HEIGHT 6, with the
+      next ping-pong buffer is full, and reads    source at one beat a cycle and requests
+      the low column groups of that buffer in     back to back, the block gave 101.1
+      cycles 85 to 91 (section 9).                cycles an MB after the first row. Rows
+                                                  3j and 3j + 2 took 104.45, because the
+                                                  next buffer was full only at cycle 82,
+                                                  and the vertical pass stopped for 17
+                                                  cycles on every other MB.
 ====  ==========================================  ==========================================
 
 15 Verification
