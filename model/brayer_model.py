@@ -94,7 +94,9 @@ def mb_size(plane):
 # Sample positions
 # ----------------------------------------------------------------------------
 
-RATIO15_OFFSET = (-3, 8, 18)
+# H.264 Annex G rounds a position to the nearest 1/16 sample, so the third
+# offset is 19 and not floor(56 / 3) = 18.
+RATIO15_OFFSET = (-3, 8, 19)
 
 
 def position(ratio, x):

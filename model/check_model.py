@@ -45,9 +45,38 @@ for phase in range(16):
            "luma phase %d is not the mirror of phase %d" % (phase, 16 - phase))
     expect(sum(model.chroma_taps(phase)) == 32, "chroma phase %d does not sum to 32" % phase)
 
-for x in range(3 * 16 * 120):
-    expect(model.position(1, x) == (32 * x - 8) // 3, "ratio 1.5 position of %d" % x)
-    expect(model.position(0, x) == 8 * x - 4, "ratio 2 position of %d" % x)
+
+# Reference-layer position of H.264 Annex G in 1/16 sample, with phase 0 in
+# both layers and no cropping. Chroma takes the luma phase
+# (chroma_phase_x_plus1_flag and chroma_phase_y_plus1 of 1 in both layers).
+def annex_g_terms(reference_size, scaled_size):
+    shift = 31 - (reference_size - 1).bit_length()
+    scale = ((reference_size << shift) + (scaled_size >> 1)) // scaled_size
+    add = ((2 * reference_size << (shift - 2)) + (scaled_size >> 1)) // scaled_size + (1 << (shift - 5))
+    return shift, scale, add
+
+
+def annex_g_position(reference_size, scaled_size, x):
+    shift, scale, add = annex_g_terms(reference_size, scaled_size)
+    return ((x * scale + add) >> (shift - 4)) - 8
+
+
+expect(annex_g_terms(1920, 2880) == (20, 699051, 382293),
+       "Annex G terms for 1920 to 2880 are %s" % (annex_g_terms(1920, 2880),))
+
+# Luma and chroma widths and heights of 1080p at both ratios
+for ratio, enlarged in ((1, 3), (0, 4)):
+    for reference_size in (1920, 1080, 960, 540):
+        scaled_size = reference_size * enlarged // 2
+        wrong = [x for x in range(scaled_size)
+                 if model.position(ratio, x) != annex_g_position(reference_size, scaled_size, x)]
+        if wrong:
+            failures.append("position from %d to %d differs from Annex G at %d samples, first x %d: %d, not %d"
+                            % (reference_size, scaled_size, len(wrong), wrong[0], model.position(ratio, wrong[0]),
+                               annex_g_position(reference_size, scaled_size, wrong[0])))
+
+for x in range(6):
+    expect(model.position(1, x) == (-3, 8, 19, 29, 40, 51)[x], "ratio 1.5 position of %d" % x)
 
 # ----------------------------------------------------------------------------
 # Bank map
@@ -136,7 +165,7 @@ for t8x8, value in ((0, 48), (1, 52)):
 base = picture(model.Config(1, 2, 1, 1), 0)
 fill(base, model.LUMA, lambda column, line: 16 * line - 100)
 got = model.residual_sample(base, model.LUMA, 0, 2)
-expect(got == -82, "residual line ramp is %d, not -82" % got)
+expect(got == -81, "residual line ramp is %d, not -81" % got)
 
 # Sums that sit exactly halfway round up
 base = picture(model.Config(0, 2, 1, 2), 1)
