@@ -79,13 +79,19 @@ def case_pictures(name, rng):
         return [noise_picture(rng, config, one_inter_a_row(rng, config))]
     if name == "minrate2":
         return [noise_picture(rng, model.full_size(0), random_intra)]
+    if name == "positions":
+        return [noise_picture(rng, model.Config(1, 2, 1, 2), lambda rng, row, column: 1)]
     raise ValueError(name)
 
 
-CASES = ("ratio2", "ratio15", "workload", "minrate", "pictures", "intra15")
+CASES = ("ratio2", "ratio15", "workload", "minrate", "pictures", "intra15", "positions")
 
 # Full-size cases of about 66 MB, written into the build folder by their target
 LARGE_CASES = ("minrate2",)
+
+# Each case seeds its own generator from its place in this list, so a new
+# case goes at the end and the others keep their content.
+SEED_ORDER = ("ratio2", "ratio15", "workload", "minrate", "pictures", "intra15", "minrate2", "positions")
 
 
 # ----------------------------------------------------------------------------
@@ -140,7 +146,7 @@ def main():
         if name in LARGE_CASES and not arguments.out:
             parser.error("case %s is written at run time, into the folder given by --out" % name)
     for name in names:
-        requests = write_case(name, (CASES + LARGE_CASES).index(name), arguments.out or CASES_DIR)
+        requests = write_case(name, SEED_ORDER.index(name), arguments.out or CASES_DIR)
         print("%-9s %5d enhancement MBs" % (name, requests))
 
 

@@ -603,12 +603,16 @@ module brayer_ilp_tb #(
   bit     stalled = 1'b0;
   logic [289:0] stalled_beat = '0;
 
+  // A case that follows another without a core reset numbers its requests
+  // on from the previous case's
+  int request_offset = 0;
+
   function automatic logic [289:0] expected_beat(input int beat);
     logic [289:0] word;
     int           request;
     request = beat / BEATS;
     word = pred_mem[beat % pred_total];
-    word[289:286] = 4'(request);
+    word[289:286] = 4'(request + request_offset);
     word[285] = (request < REQUEST_MAX) ? error_request[request] : 1'b0;
     return word;
   endfunction
@@ -645,6 +649,18 @@ module brayer_ilp_tb #(
       end
     end
     $display("mismatch: case %s %s %s", case_name, where, field);
+    for (int sample = 0; sample < 16; sample++) begin
+      if (got[8 * sample +: 8] !== expected[8 * sample +: 8]) begin
+        $display("  texture sample %0d: got %0d expected %0d", sample, got[8 * sample +: 8],
+                 expected[8 * sample +: 8]);
+      end
+    end
+    for (int sample = 0; sample < 16; sample++) begin
+      if (got[128 + 9 * sample +: 9] !== expected[128 + 9 * sample +: 9]) begin
+        $display("  residual sample %0d: got %0d expected %0d", sample, $signed(got[128 + 9 * sample +: 9]),
+                 $signed(expected[128 + 9 * sample +: 9]));
+      end
+    end
     $display("  got      %h", got);
     $display("  expected %h", expected);
     fail($sformatf("prediction mismatch at beat %0d", beat));
@@ -865,6 +881,22 @@ module brayer_ilp_tb #(
     end
   endtask
 
+  // The next case follows the finished one as the next picture, without a
+  // reset, so the block's request count runs on
+  task automatic next_case(input string name);
+    sources_on = 1'b0;
+    request_offset += request_sent;
+    restart_offers = 1'b0;
+    @(negedge clk);
+    stream_restart = 1'b1;
+    @(negedge clk);
+    stream_restart = 1'b0;
+    restart_counters();
+    load_case(name);
+    set_stream(1);
+    start_stream();
+  endtask
+
   // Mid-traffic means every input and the output still have work to do
   task automatic require_traffic(input string what);
     if (!(base_sent > 0 && base_sent < base_limit && info_sent < info_limit && request_sent < request_limit &&
@@ -986,6 +1018,14 @@ module brayer_ilp_tb #(
     load_case(name);
     set_stream(1);
     start_stream();
+    wait_stream_done();
+  endtask
+
+  // Positions on the two-MB picture first, so that a position fault is
+  // reported on it
+  task automatic test_ratio15();
+    run_plain("positions");
+    next_case("ratio15");
     wait_stream_done();
   endtask
 
@@ -1627,7 +1667,7 @@ module brayer_ilp_tb #(
 
   task automatic run_test(input string name);
     if (name == "ratio2")       run_plain("ratio2");
-    if (name == "ratio15")      run_plain("ratio15");
+    if (name == "ratio15")      test_ratio15();
     if (name == "workload")     test_workload();
     if (name == "minrate")      test_minrate();
     if (name == "minrate2")     test_minrate2();
