@@ -6,6 +6,7 @@
 
 module brayer_axi_master (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        cfg_phase,
   output logic        axi_awvalid,
   input  logic        axi_awready,
@@ -79,6 +80,15 @@ module brayer_axi_master (
     axi_araddr  = '0;
     axi_arprot  = '0;
     axi_rready  = 1'b0;
+  end
+
+  // The master shares the configuration reset and drops its valids as the
+  // reset starts. A task in flight is not stopped, so a bench that resets the
+  // master during an access uses offer_until_ready.
+  always @(negedge rst_n) begin
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_arvalid = 1'b0;
   end
 
   task automatic next_edge();
@@ -299,6 +309,43 @@ module brayer_axi_master (
 
   task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     read_full(address, 0, data, response);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Access withdrawn by a reset
+  // --------------------------------------------------------------------------
+
+  // Offers a write (AW and W together) or a read after the next edge and
+  // returns once a ready of the access is high, before any edge has seen it
+  // with its valid. The bench then resets the master ahead of the next edge.
+  task automatic offer_until_ready(input bit write_access, input logic [11:0] address, input logic [31:0] data,
+                                   output longint ready_edge);
+    int waited;
+    next_edge();
+    if (write_access) begin
+      axi_awaddr  = address;
+      axi_awprot  = prot;
+      axi_wdata   = data;
+      axi_wstrb   = 4'hf;
+      axi_awvalid = 1'b1;
+      axi_wvalid  = 1'b1;
+    end else begin
+      axi_araddr  = address;
+      axi_arprot  = prot;
+      axi_arvalid = 1'b1;
+    end
+    waited = 0;
+    while (write_access ? !(axi_awready || axi_wready) : !axi_arready) begin
+      next_edge();
+      if (write_access ? (awready_seen || wready_seen) : arready_seen) begin
+        protocol_fail($sformatf("ready at 0x%03h seen with its valid before the access could be withdrawn", address));
+      end
+      waited++;
+      if (waited > TIMEOUT_EDGES) begin
+        timeout("ready for the access to withdraw");
+      end
+    end
+    ready_edge = edge_count;
   endtask
 
   // --------------------------------------------------------------------------

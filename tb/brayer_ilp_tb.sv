@@ -158,6 +158,7 @@ module brayer_ilp_tb #(
 
   brayer_axi_master axi (
     .clk         (clk),
+    .rst_n       (cfg_rst_n),
     .cfg_phase   (cfg_phase),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
@@ -398,6 +399,7 @@ module brayer_ilp_tb #(
   bit     stream_restart   = 1'b0;
   bit     restart_offers   = 1'b0;
   bit     request_hold     = 1'b0;
+  bit     intake_hold      = 1'b0;
   int     config_written   = 0;
   int     framing_beat [2] = '{-1, -1};
 
@@ -428,7 +430,7 @@ module brayer_ilp_tb #(
     if (stream_restart) begin
       return restart_offers && beat == 0;
     end
-    if (picture_of_mb(beat / MB_BEATS) > config_written) begin
+    if (intake_hold || picture_of_mb(beat / MB_BEATS) > config_written) begin
       return 1'b0;
     end
     if (base_flow == FLOW_RATE && beat % MB_BEATS == 0 && base_mb_age + 1 < base_rate) begin
@@ -497,7 +499,7 @@ module brayer_ilp_tb #(
     if (stream_restart) begin
       return restart_offers && word == 0;
     end
-    if (picture_of_mb(word) > config_written) begin
+    if (intake_hold || picture_of_mb(word) > config_written) begin
       return 1'b0;
     end
     if (word * MB_BEATS > base_sent + info_lead(word) * MB_BEATS && base_sent < base_limit) begin
@@ -795,6 +797,21 @@ module brayer_ilp_tb #(
         fail($sformatf("AXI4-Lite ready or valid high during the configuration reset: aw %b w %b ar %b b %b r %b",
                        axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
       end
+    end
+  end
+
+  // Core readies that must not fall while no input is offered. With the
+  // inputs held, only a reset or a memory test can take a ready down.
+  bit         steady_watch = 1'b0;
+  int         steady_falls = 0;
+  logic [2:0] steady_before = '0;
+
+  always @(posedge clk) begin
+    steady_before <= {base_ready, info_ready, req_ready};
+    if (steady_watch && (steady_before & ~{base_ready, info_ready, req_ready}) != '0) begin
+      $display("error: cycle %0d: core ready fell with no input offered: base %b info %b req %b", cycle, base_ready,
+               info_ready, req_ready);
+      steady_falls++;
     end
   end
 
@@ -1216,11 +1233,101 @@ module brayer_ilp_tb #(
     reg_check(IRQ_STATUS, 32'h0, 32'h7);
   endtask
 
+  // An access whose valids the master withdraws as its reset starts, after
+  // the edge at which the slave raised its readies. No transfer takes place,
+  // so there is no response and no register changes. The core inputs are
+  // held meanwhile and the core readies must not fall. Errors are counted, so
+  // that both accesses are reported.
+  task automatic withdrawn_access(input bit write_access, input logic [11:0] address, input logic [31:0] data,
+                                  inout int errors);
+    string       what;
+    longint      ready_edge;
+    longint      release_edge;
+    bit          responded;
+    logic [31:0] value;
+    what = write_access ? "write" : "read";
+    intake_hold = 1'b1;
+    request_hold = 1'b1;
+    while (base_valid || info_valid || req_valid) begin
+      @(posedge clk);
+    end
+    wait_cycles(3);
+    steady_falls = 0;
+    steady_watch = 1'b1;
+
+    // Reset between the edge that raised the readies and the next clk edge
+    axi.acquire();
+    axi.offer_until_ready(write_access, address, data, ready_edge);
+    @(negedge clk);
+    cfg_rst_n = 1'b0;
+    $display("cycle %0d: %s of 0x%03h withdrawn in the master's reset, readies raised at cfg_clk edge %0d", cycle,
+             what, address, ready_edge);
+
+    // No response on any edge from the next one to 20 edges after the release
+    release_edge = -1;
+    responded = 1'b0;
+    for (longint edge_index = ready_edge + 1; release_edge < 0 || edge_index <= release_edge + 20; edge_index++) begin
+      axi.next_edge();
+      if (edge_index == ready_edge + 1) begin
+        $display("cycle %0d: edge %0d: awvalid %b wvalid %b arvalid %b, awready %b wready %b arready %b", cycle,
+                 axi.edge_count, axi_awvalid, axi_wvalid, axi_arvalid, axi.awready_seen, axi.wready_seen,
+                 axi.arready_seen);
+      end
+      if ((axi.bvalid_seen || axi.rvalid_seen) && !responded) begin
+        $display("error: cycle %0d: %s withdrawn in reset got a response: bvalid %b rvalid %b at cfg_clk edge %0d",
+                 cycle, what, axi.bvalid_seen, axi.rvalid_seen, axi.edge_count);
+        responded = 1'b1;
+        errors++;
+      end
+      if (edge_index == ready_edge + 3) begin
+        axi_quiet_watch = 1'b1;
+      end
+      if (edge_index == ready_edge + 8) begin
+        @(negedge clk);
+        axi_quiet_watch = 1'b0;
+        cfg_rst_n = 1'b1;
+        release_edge = edge_index;
+      end
+    end
+    axi.release_bus();
+
+    reg_read(STATUS, value);
+    if ((value & 32'h3) != 32'h0) begin
+      $display("error: STATUS 0x%08h after a %s withdrawn in reset, expected no core reset and no test", value, what);
+      errors++;
+    end
+    reg_read(BIST_CONTROL, value);
+    if ((value & 32'h1) != 32'h0) begin
+      $display("error: BIST_CONTROL 0x%08h after a %s withdrawn in reset", value, what);
+      errors++;
+    end
+    reg_read(BIST_RESULT, value);
+    if (value != 32'h0) begin
+      $display("error: BIST_RESULT 0x%08h after a %s withdrawn in reset", value, what);
+      errors++;
+    end
+    reg_read(PICTURE, value);
+    if (value != PICTURE_RESET) begin
+      $display("error: PICTURE 0x%08h after a %s withdrawn in reset, expected the reset value", value, what);
+      errors++;
+    end
+
+    steady_watch = 1'b0;
+    errors += steady_falls;
+    intake_hold = 1'b0;
+    request_hold = 1'b0;
+  endtask
+
   task automatic test_cfg_reset();
     logic [31:0] data;
+    int          withdrawn_errors;
     load_case("ratio2");
     set_stream(1);
     error_request[1] = 1'b1;
+
+    // A slow source keeps the picture in flight through both resets
+    base_flow = FLOW_RATE;
+    base_rate = 190;
     reg_write(IRQ_ENABLE, 32'h2);
     reg_check(IRQ_ENABLE, 32'h2, 32'h7);
     start_stream();
@@ -1262,6 +1369,16 @@ module brayer_ilp_tb #(
     reg_check(BIST_CONTROL, 32'h0, 32'h1);
     reg_check(BIST_RESULT, 32'h0);
     read_lanes();
+
+    // Accesses withdrawn in the master's reset
+    require_traffic("withdrawn accesses");
+    withdrawn_errors = 0;
+    withdrawn_access(1'b0, PICTURE, 32'h0, withdrawn_errors);
+    withdrawn_access(1'b1, BIST_CONTROL, 32'h1, withdrawn_errors);
+    if (withdrawn_errors != 0) begin
+      fail($sformatf("%0d errors on the accesses withdrawn in reset", withdrawn_errors));
+    end
+    require_traffic("after the withdrawn accesses");
     wait_stream_done();
     if (cfg_irq !== 1'b0) begin
       fail("cfg_irq high after the configuration reset");
