@@ -66,7 +66,7 @@ def case_pictures(name, rng):
     if name == "ratio2":
         return [noise_picture(rng, model.Config(0, 6, 2, 4), random_intra)]
     if name == "ratio15":
-        return [noise_picture(rng, model.Config(1, 8, 2, 3), random_intra)]
+        return [noise_picture(rng, model.Config(1, 8, 4, 6), random_intra)]
     if name == "workload":
         return [noise_picture(rng, model.Config(0, 120, 2, 4), checker_intra)]
     if name == "minrate":

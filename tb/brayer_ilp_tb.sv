@@ -934,16 +934,16 @@ module brayer_ilp_tb #(
   // Figures
   // --------------------------------------------------------------------------
 
-  // Sustained period over whole rows of the stream, skipping the time before
-  // the first beat, which includes the pipeline fill. Repeats of the case
-  // continue the row count.
-  function automatic real worst_row_period(input int rows);
+  // Sustained period over whole rows of the stream, from row first on,
+  // skipping the time before the first beat, which includes the pipeline
+  // fill. Repeats of the case continue the row count.
+  function automatic real worst_row_period(input int first, input int rows);
     real worst;
     real period;
     int  width;
     width  = picture_width[0];
     worst  = 0.0;
-    for (int row = 1; row < rows; row++) begin
+    for (int row = first + 1; row < rows; row++) begin
       period = real'(beat_cycle[row * width] - beat_cycle[(row - 1) * width]) / real'(width);
       $display("row %0d: first beat at cycle %0d, %0.2f cycles an MB over row %0d", row, beat_cycle[row * width],
                period, row - 1);
@@ -953,6 +953,15 @@ module brayer_ilp_tb #(
     end
     return worst;
   endfunction
+
+  // An unthrottled source and requests back to back give one MB every
+  // 384 / LANES cycles
+  task automatic check_mb_rate(input real period);
+    if (period <= 0.0 || period > real'(MB_SAMPLES) / real'(lanes)) begin
+      fail($sformatf("%0.2f cycles an MB over the worst row, expected at most %0.2f at %0d lanes", period,
+                     real'(MB_SAMPLES) / real'(lanes), lanes));
+    end
+  endtask
 
   // Longest time between the first beats of two successive MBs, from MB first on
   task automatic worst_mb_interval(input int first, output longint worst, output int worst_mb);
@@ -1041,9 +1050,18 @@ module brayer_ilp_tb #(
   // Positions on the two-MB picture first, so that a position fault is
   // reported on it
   task automatic test_ratio15();
+    real period;
     run_plain("positions");
     next_case("ratio15");
     wait_stream_done();
+
+    // Enhancement rows 0 and 1 follow their base row as it arrives, 1.5 MBs
+    // for each base MB of 98 cycles, which is slower than 64 cycles an MB at
+    // six lanes. The bar starts at row 2.
+    period = worst_row_period(2, int'(picture_value[0][31:24]));
+    $display("FIGURE mb_cycles %0.2f", period);
+    $display("FIGURE lanes %0d", lanes);
+    check_mb_rate(period);
   endtask
 
   task automatic test_workload();
@@ -1063,7 +1081,7 @@ module brayer_ilp_tb #(
     start_stream();
     wait_stream_done();
 
-    period = worst_row_period(int'(picture_value[0][31:24]));
+    period = worst_row_period(0, int'(picture_value[0][31:24]));
     worst_latency = 0;
     for (int request = 0; request < request_limit; request++) begin
       if (pause_before[request]) begin
@@ -1082,11 +1100,7 @@ module brayer_ilp_tb #(
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE req_latency %0d", worst_latency);
 
-    // Rate and latency bars
-    if (period <= 0.0 || period > real'(MB_SAMPLES) / real'(lanes)) begin
-      fail($sformatf("%0.2f cycles an MB over the worst row, expected at most %0.2f at %0d lanes", period,
-                     real'(MB_SAMPLES) / real'(lanes), lanes));
-    end
+    check_mb_rate(period);
     if (worst_latency > LATENCY_MOST) begin
       fail($sformatf("request latency %0d cycles, expected at most %0d", worst_latency, LATENCY_MOST));
     end
@@ -1100,7 +1114,7 @@ module brayer_ilp_tb #(
     base_rate = 190;
     start_stream();
     wait_stream_done();
-    period = worst_row_period(int'(picture_value[0][31:24]));
+    period = worst_row_period(0, int'(picture_value[0][31:24]));
     $display("FIGURE row_mb_cycles %0.2f", period);
 
     // Every row within the mode decision's slot
@@ -1141,7 +1155,7 @@ module brayer_ilp_tb #(
     start_stream();
     wait_stream_done();
 
-    period = worst_row_period(request_limit / width);
+    period = worst_row_period(0, request_limit / width);
     worst_mb_interval(width, interval, interval_mb);
     $display("longest interval after row 0 %0d cycles, up to the first beat of MB %0d (x %0d y %0d)", interval,
              interval_mb, request_x[request_index(interval_mb)], request_y[request_index(interval_mb)]);
