@@ -1572,25 +1572,83 @@ module brayer_ilp_tb #(
 
   task automatic test_behind();
     string  window_error;
+    string  intake_error;
     int     window;
     int     stalled_cycles;
     int     throttled;
+    longint first_cycle;
+    longint last_cycle;
+    longint intake_cycles;
+    int     low_run;
+    bit     after_mb_end;
+    int     extra;
+    int     extra_cycles;
+    int     extra_runs;
+    int     longest_extra;
     // At most two pictures are in the block, so only a picture wider than
     // the window fills it
     load_case("minrate");
     window_error = "";
+    intake_error = "";
     window = 128;
     set_stream(1);
     $display("case sent %0d times, %0d base MBs against a window of %0d", repeats, info_limit, window);
     request_hold = 1'b1;
     start_stream();
 
-    // Fill the window with requests held back
+    // Fill the window with requests held back. The source offers a beat in
+    // every cycle, so base_ready alone sets the intake rate until the window
+    // is full. A low run of base_ready right after an MB's last beat is
+    // allowed its two MB-end cycles.
     stalled_cycles = 0;
+    first_cycle = -1;
+    last_cycle = -1;
+    low_run = 0;
+    after_mb_end = 1'b0;
+    extra_cycles = 0;
+    extra_runs = 0;
+    longest_extra = 0;
     while (stalled_cycles < 400) begin
       @(posedge clk);
+      if (base_valid && !base_ready && base_sent < window * MB_BEATS) begin
+        low_run++;
+      end else if (base_valid && base_ready) begin
+        extra = low_run - (after_mb_end ? 2 : 0);
+        if (extra > 0) begin
+          extra_cycles += extra;
+          extra_runs++;
+          longest_extra = (extra > longest_extra) ? extra : longest_extra;
+        end
+        low_run = 0;
+        after_mb_end = (base_sent % MB_BEATS == MB_BEATS - 1);
+        if (base_sent == 0) begin
+          first_cycle = cycle;
+        end
+        if (base_sent == window * MB_BEATS - 1) begin
+          last_cycle = cycle;
+        end
+      end
       stalled_cycles = (base_valid && !base_ready) ? stalled_cycles + 1 : 0;
     end
+
+    // 96 beats and two MB-end cycles a base MB
+    intake_cycles = last_cycle - first_cycle + 3;
+    $display("intake: %0d base MBs in %0d cycles from the first beat, %0.2f cycles a base MB", window,
+             intake_cycles, real'(intake_cycles) / real'(window));
+    $display("intake: base_ready low for %0d cycles besides the MB ends, in %0d runs, the longest %0d cycles",
+             extra_cycles, extra_runs, longest_extra);
+    $display("FIGURE intake_cycles %0d", intake_cycles);
+    if (first_cycle < 0 || last_cycle < 0 || intake_cycles > window * (MB_BEATS + 2)) begin
+      intake_error = $sformatf("%0d base MBs took %0d cycles from the first beat, expected at most %0d", window,
+                               intake_cycles, window * (MB_BEATS + 2));
+      $display("error: %s", intake_error);
+    end
+    if (longest_extra > 1) begin
+      intake_error = $sformatf("base_ready low for %0d cycles in a row besides an MB end, expected at most 1",
+                               longest_extra);
+      $display("error: %s", intake_error);
+    end
+
     // A short window is reported at the end, so the beats are still checked
     $display("cycle %0d: intake stopped at base beat %0d, information word %0d", cycle, base_sent, info_sent);
     if (base_sent != window * MB_BEATS || info_sent != window) begin
@@ -1616,6 +1674,9 @@ module brayer_ilp_tb #(
     reg_check(IRQ_STATUS, 32'h0, 32'h7);
     if (window_error != "") begin
       fail(window_error);
+    end
+    if (intake_error != "") begin
+      fail(intake_error);
     end
   endtask
 
