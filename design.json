@@ -54,7 +54,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=ratio2",
+      "+test=latency",
       "+test=ratio15",
       "+test=workload",
       "+test=minrate",

@@ -599,6 +599,8 @@ module brayer_ilp_tb #(
 
   int     beat_seen = 0;
   bit     check_on  = 1'b0;
+  real    first_beat_ns = -1.0;
+  real    last_beat_ns  = -1.0;
   longint beat_cycle [STREAM_MAX];
   longint mb_present_cycle [STREAM_MAX];
   int     present_mark = -1;
@@ -702,6 +704,10 @@ module brayer_ilp_tb #(
         if (beat_seen % BEATS == 0 && mb < STREAM_MAX) begin
           beat_cycle[mb] <= cycle;
         end
+        if (beat_seen == 0) begin
+          first_beat_ns <= $realtime;
+        end
+        last_beat_ns <= $realtime;
         beat_seen <= beat_seen + 1;
         beat_count_total++;
       end
@@ -1064,24 +1070,41 @@ module brayer_ilp_tb #(
     check_mb_rate(period);
   endtask
 
+  // Requests back to back from the first to the last, so that the run's
+  // activity gives the peak power between the two production figures
   task automatic test_workload();
-    longint latency;
-    longint worst_latency;
-    real    period;
-    int     width;
-    int     last_row_start;
+    real period;
     load_case("workload");
     set_stream(1);
+    start_stream();
+    wait_stream_done();
+    period = worst_row_period(0, int'(picture_value[0][31:24]));
+    $display("FIGURE mb_cycles %0.2f", period);
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE production_start_ns %0.3f", first_beat_ns);
+    $display("FIGURE production_end_ns %0.3f", last_beat_ns);
+    check_mb_rate(period);
+  endtask
+
+  // The ratio-2 case back to back, then again as the next picture with the
+  // requests held before its first MB and three times in its last row. A
+  // request after a pause finds its MB complete and no response outstanding.
+  task automatic test_latency();
+    longint latency;
+    longint worst_latency;
+    int     width;
+    int     last_row_start;
+    load_case("ratio2");
+    set_stream(2);
     width = picture_width[0];
-    last_row_start = (int'(picture_value[0][31:24]) - 1) * width;
-    pause_before[0] = 1'b1;
+    last_row_start = enh_total + (int'(picture_value[0][31:24]) - 1) * width;
+    pause_before[enh_total] = 1'b1;
     for (int part = 1; part <= 3; part++) begin
       pause_before[last_row_start + part * width / 4] = 1'b1;
     end
     start_stream();
     wait_stream_done();
 
-    period = worst_row_period(0, int'(picture_value[0][31:24]));
     worst_latency = 0;
     for (int request = 0; request < request_limit; request++) begin
       if (pause_before[request]) begin
@@ -1096,11 +1119,7 @@ module brayer_ilp_tb #(
         end
       end
     end
-    $display("FIGURE mb_cycles %0.2f", period);
-    $display("FIGURE lanes %0d", lanes);
     $display("FIGURE req_latency %0d", worst_latency);
-
-    check_mb_rate(period);
     if (worst_latency > LATENCY_MOST) begin
       fail($sformatf("request latency %0d cycles, expected at most %0d", worst_latency, LATENCY_MOST));
     end
@@ -1844,6 +1863,7 @@ module brayer_ilp_tb #(
     if (name == "ratio2")       return 40000;
     if (name == "ratio15")      return 40000;
     if (name == "workload")     return 250000;
+    if (name == "latency")      return 40000;
     if (name == "minrate")      return 150000;
     if (name == "minrate2")     return 8000000;
     if (name == "core_reset")   return 60000;
@@ -1861,6 +1881,7 @@ module brayer_ilp_tb #(
     if (name == "ratio2")       run_plain("ratio2");
     if (name == "ratio15")      test_ratio15();
     if (name == "workload")     test_workload();
+    if (name == "latency")      test_latency();
     if (name == "minrate")      test_minrate();
     if (name == "minrate2")     test_minrate2();
     if (name == "core_reset")   test_core_reset();
