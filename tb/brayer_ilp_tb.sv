@@ -1078,7 +1078,10 @@ module brayer_ilp_tb #(
     set_stream(1);
     start_stream();
     wait_stream_done();
-    period = worst_row_period(0, int'(picture_value[0][31:24]));
+
+    // The first MBs of row 0 wait for their base MBs, 31 cycles in all at six
+    // lanes in the model too, so the bar starts at row 1
+    period = worst_row_period(1, int'(picture_value[0][31:24]));
     $display("FIGURE mb_cycles %0.2f", period);
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE production_start_ns %0.3f", first_beat_ns);
