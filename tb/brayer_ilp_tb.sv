@@ -1287,7 +1287,10 @@ module brayer_ilp_tb #(
     while (base_valid || info_valid || req_valid) begin
       @(posedge clk);
     end
-    wait_cycles(3);
+
+    // The last transfers can still hold a ready low for a few cycles, after
+    // an MB end or through a bank's pending register
+    wait_cycles(8);
     steady_falls = 0;
     steady_watch = 1'b1;
 
@@ -1361,7 +1364,8 @@ module brayer_ilp_tb #(
     set_stream(1);
     error_request[1] = 1'b1;
 
-    // A slow source keeps the picture in flight through both resets
+    // A slow source keeps the picture in flight through the configuration
+    // resets
     base_flow = FLOW_RATE;
     base_rate = 190;
     reg_write(IRQ_ENABLE, 32'h2);
