@@ -158,6 +158,7 @@ module brayer_ilp_tb #(
 
   brayer_axi_master axi (
     .clk         (clk),
+    .rst_n       (cfg_rst_n),
     .cfg_phase   (cfg_phase),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
@@ -398,6 +399,7 @@ module brayer_ilp_tb #(
   bit     stream_restart   = 1'b0;
   bit     restart_offers   = 1'b0;
   bit     request_hold     = 1'b0;
+  bit     intake_hold      = 1'b0;
   int     config_written   = 0;
   int     framing_beat [2] = '{-1, -1};
 
@@ -428,7 +430,7 @@ module brayer_ilp_tb #(
     if (stream_restart) begin
       return restart_offers && beat == 0;
     end
-    if (picture_of_mb(beat / MB_BEATS) > config_written) begin
+    if (intake_hold || picture_of_mb(beat / MB_BEATS) > config_written) begin
       return 1'b0;
     end
     if (base_flow == FLOW_RATE && beat % MB_BEATS == 0 && base_mb_age + 1 < base_rate) begin
@@ -497,7 +499,7 @@ module brayer_ilp_tb #(
     if (stream_restart) begin
       return restart_offers && word == 0;
     end
-    if (picture_of_mb(word) > config_written) begin
+    if (intake_hold || picture_of_mb(word) > config_written) begin
       return 1'b0;
     end
     if (word * MB_BEATS > base_sent + info_lead(word) * MB_BEATS && base_sent < base_limit) begin
@@ -597,18 +599,24 @@ module brayer_ilp_tb #(
 
   int     beat_seen = 0;
   bit     check_on  = 1'b0;
+  real    first_beat_ns = -1.0;
+  real    last_beat_ns  = -1.0;
   longint beat_cycle [STREAM_MAX];
   longint mb_present_cycle [STREAM_MAX];
   int     present_mark = -1;
   bit     stalled = 1'b0;
   logic [289:0] stalled_beat = '0;
 
+  // A case that follows another without a core reset numbers its requests
+  // on from the previous case's
+  int request_offset = 0;
+
   function automatic logic [289:0] expected_beat(input int beat);
     logic [289:0] word;
     int           request;
     request = beat / BEATS;
     word = pred_mem[beat % pred_total];
-    word[289:286] = 4'(request);
+    word[289:286] = 4'(request + request_offset);
     word[285] = (request < REQUEST_MAX) ? error_request[request] : 1'b0;
     return word;
   endfunction
@@ -645,6 +653,18 @@ module brayer_ilp_tb #(
       end
     end
     $display("mismatch: case %s %s %s", case_name, where, field);
+    for (int sample = 0; sample < 16; sample++) begin
+      if (got[8 * sample +: 8] !== expected[8 * sample +: 8]) begin
+        $display("  texture sample %0d: got %0d expected %0d", sample, got[8 * sample +: 8],
+                 expected[8 * sample +: 8]);
+      end
+    end
+    for (int sample = 0; sample < 16; sample++) begin
+      if (got[128 + 9 * sample +: 9] !== expected[128 + 9 * sample +: 9]) begin
+        $display("  residual sample %0d: got %0d expected %0d", sample, $signed(got[128 + 9 * sample +: 9]),
+                 $signed(expected[128 + 9 * sample +: 9]));
+      end
+    end
     $display("  got      %h", got);
     $display("  expected %h", expected);
     fail($sformatf("prediction mismatch at beat %0d", beat));
@@ -684,6 +704,10 @@ module brayer_ilp_tb #(
         if (beat_seen % BEATS == 0 && mb < STREAM_MAX) begin
           beat_cycle[mb] <= cycle;
         end
+        if (beat_seen == 0) begin
+          first_beat_ns <= $realtime;
+        end
+        last_beat_ns <= $realtime;
         beat_seen <= beat_seen + 1;
         beat_count_total++;
       end
@@ -782,6 +806,21 @@ module brayer_ilp_tb #(
     end
   end
 
+  // Core readies that must not fall while no input is offered. With the
+  // inputs held, only a reset or a memory test can take a ready down.
+  bit         steady_watch = 1'b0;
+  int         steady_falls = 0;
+  logic [2:0] steady_before = '0;
+
+  always @(posedge clk) begin
+    steady_before <= {base_ready, info_ready, req_ready};
+    if (steady_watch && (steady_before & ~{base_ready, info_ready, req_ready}) != '0) begin
+      $display("error: cycle %0d: core ready fell with no input offered: base %b info %b req %b", cycle, base_ready,
+               info_ready, req_ready);
+      steady_falls++;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Picture configuration writer
   // --------------------------------------------------------------------------
@@ -865,6 +904,22 @@ module brayer_ilp_tb #(
     end
   endtask
 
+  // The next case follows the finished one as the next picture, without a
+  // reset, so the block's request count runs on
+  task automatic next_case(input string name);
+    sources_on = 1'b0;
+    request_offset += request_sent;
+    restart_offers = 1'b0;
+    @(negedge clk);
+    stream_restart = 1'b1;
+    @(negedge clk);
+    stream_restart = 1'b0;
+    restart_counters();
+    load_case(name);
+    set_stream(1);
+    start_stream();
+  endtask
+
   // Mid-traffic means every input and the output still have work to do
   task automatic require_traffic(input string what);
     if (!(base_sent > 0 && base_sent < base_limit && info_sent < info_limit && request_sent < request_limit &&
@@ -885,16 +940,16 @@ module brayer_ilp_tb #(
   // Figures
   // --------------------------------------------------------------------------
 
-  // Sustained period over whole rows of the stream, skipping the time before
-  // the first beat, which includes the pipeline fill. Repeats of the case
-  // continue the row count.
-  function automatic real worst_row_period(input int rows);
+  // Sustained period over whole rows of the stream, from row first on,
+  // skipping the time before the first beat, which includes the pipeline
+  // fill. Repeats of the case continue the row count.
+  function automatic real worst_row_period(input int first, input int rows);
     real worst;
     real period;
     int  width;
     width  = picture_width[0];
     worst  = 0.0;
-    for (int row = 1; row < rows; row++) begin
+    for (int row = first + 1; row < rows; row++) begin
       period = real'(beat_cycle[row * width] - beat_cycle[(row - 1) * width]) / real'(width);
       $display("row %0d: first beat at cycle %0d, %0.2f cycles an MB over row %0d", row, beat_cycle[row * width],
                period, row - 1);
@@ -904,6 +959,15 @@ module brayer_ilp_tb #(
     end
     return worst;
   endfunction
+
+  // An unthrottled source and requests back to back give one MB every
+  // 384 / LANES cycles
+  task automatic check_mb_rate(input real period);
+    if (period <= 0.0 || period > real'(MB_SAMPLES) / real'(lanes)) begin
+      fail($sformatf("%0.2f cycles an MB over the worst row, expected at most %0.2f at %0d lanes", period,
+                     real'(MB_SAMPLES) / real'(lanes), lanes));
+    end
+  endtask
 
   // Longest time between the first beats of two successive MBs, from MB first on
   task automatic worst_mb_interval(input int first, output longint worst, output int worst_mb);
@@ -989,24 +1053,61 @@ module brayer_ilp_tb #(
     wait_stream_done();
   endtask
 
+  // Positions on the two-MB picture first, so that a position fault is
+  // reported on it
+  task automatic test_ratio15();
+    real period;
+    run_plain("positions");
+    next_case("ratio15");
+    wait_stream_done();
+
+    // Enhancement rows 0 and 1 follow their base row as it arrives, 1.5 MBs
+    // for each base MB of 98 cycles, which is slower than 64 cycles an MB at
+    // six lanes. The bar starts at row 2.
+    period = worst_row_period(2, int'(picture_value[0][31:24]));
+    $display("FIGURE mb_cycles %0.2f", period);
+    $display("FIGURE lanes %0d", lanes);
+    check_mb_rate(period);
+  endtask
+
+  // Requests back to back from the first to the last, so that the run's
+  // activity gives the peak power between the two production figures
   task automatic test_workload();
-    longint latency;
-    longint worst_latency;
-    real    period;
-    int     width;
-    int     last_row_start;
+    real period;
     load_case("workload");
     set_stream(1);
+    start_stream();
+    wait_stream_done();
+
+    // The first MBs of row 0 wait for their base MBs, 31 cycles in all at six
+    // lanes in the model too, so the bar starts at row 1
+    period = worst_row_period(1, int'(picture_value[0][31:24]));
+    $display("FIGURE mb_cycles %0.2f", period);
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE production_start_ns %0.3f", first_beat_ns);
+    $display("FIGURE production_end_ns %0.3f", last_beat_ns);
+    check_mb_rate(period);
+  endtask
+
+  // The ratio-2 case back to back, then again as the next picture with the
+  // requests held before its first MB and three times in its last row. A
+  // request after a pause finds its MB complete and no response outstanding.
+  task automatic test_latency();
+    longint latency;
+    longint worst_latency;
+    int     width;
+    int     last_row_start;
+    load_case("ratio2");
+    set_stream(2);
     width = picture_width[0];
-    last_row_start = (int'(picture_value[0][31:24]) - 1) * width;
-    pause_before[0] = 1'b1;
+    last_row_start = enh_total + (int'(picture_value[0][31:24]) - 1) * width;
+    pause_before[enh_total] = 1'b1;
     for (int part = 1; part <= 3; part++) begin
       pause_before[last_row_start + part * width / 4] = 1'b1;
     end
     start_stream();
     wait_stream_done();
 
-    period = worst_row_period(int'(picture_value[0][31:24]));
     worst_latency = 0;
     for (int request = 0; request < request_limit; request++) begin
       if (pause_before[request]) begin
@@ -1021,15 +1122,7 @@ module brayer_ilp_tb #(
         end
       end
     end
-    $display("FIGURE mb_cycles %0.2f", period);
-    $display("FIGURE lanes %0d", lanes);
     $display("FIGURE req_latency %0d", worst_latency);
-
-    // Rate and latency bars
-    if (period <= 0.0 || period > real'(MB_SAMPLES) / real'(lanes)) begin
-      fail($sformatf("%0.2f cycles an MB over the worst row, expected at most %0.2f at %0d lanes", period,
-                     real'(MB_SAMPLES) / real'(lanes), lanes));
-    end
     if (worst_latency > LATENCY_MOST) begin
       fail($sformatf("request latency %0d cycles, expected at most %0d", worst_latency, LATENCY_MOST));
     end
@@ -1043,7 +1136,7 @@ module brayer_ilp_tb #(
     base_rate = 190;
     start_stream();
     wait_stream_done();
-    period = worst_row_period(int'(picture_value[0][31:24]));
+    period = worst_row_period(0, int'(picture_value[0][31:24]));
     $display("FIGURE row_mb_cycles %0.2f", period);
 
     // Every row within the mode decision's slot
@@ -1084,7 +1177,7 @@ module brayer_ilp_tb #(
     start_stream();
     wait_stream_done();
 
-    period = worst_row_period(request_limit / width);
+    period = worst_row_period(0, request_limit / width);
     worst_mb_interval(width, interval, interval_mb);
     $display("longest interval after row 0 %0d cycles, up to the first beat of MB %0d (x %0d y %0d)", interval,
              interval_mb, request_x[request_index(interval_mb)], request_y[request_index(interval_mb)]);
@@ -1176,11 +1269,105 @@ module brayer_ilp_tb #(
     reg_check(IRQ_STATUS, 32'h0, 32'h7);
   endtask
 
+  // An access whose valids the master withdraws as its reset starts, after
+  // the edge at which the slave raised its readies. No transfer takes place,
+  // so there is no response and no register changes. The core inputs are
+  // held meanwhile and the core readies must not fall. Errors are counted, so
+  // that both accesses are reported.
+  task automatic withdrawn_access(input bit write_access, input logic [11:0] address, input logic [31:0] data,
+                                  inout int errors);
+    string       what;
+    longint      ready_edge;
+    longint      release_edge;
+    bit          responded;
+    logic [31:0] value;
+    what = write_access ? "write" : "read";
+    intake_hold = 1'b1;
+    request_hold = 1'b1;
+    while (base_valid || info_valid || req_valid) begin
+      @(posedge clk);
+    end
+
+    // The last transfers can still hold a ready low for a few cycles, after
+    // an MB end or through a bank's pending register
+    wait_cycles(8);
+    steady_falls = 0;
+    steady_watch = 1'b1;
+
+    // Reset between the edge that raised the readies and the next clk edge
+    axi.acquire();
+    axi.offer_until_ready(write_access, address, data, ready_edge);
+    @(negedge clk);
+    cfg_rst_n = 1'b0;
+    $display("cycle %0d: %s of 0x%03h withdrawn in the master's reset, readies raised at cfg_clk edge %0d", cycle,
+             what, address, ready_edge);
+
+    // No response on any edge from the next one to 20 edges after the release
+    release_edge = -1;
+    responded = 1'b0;
+    for (longint edge_index = ready_edge + 1; release_edge < 0 || edge_index <= release_edge + 20; edge_index++) begin
+      axi.next_edge();
+      if (edge_index == ready_edge + 1) begin
+        $display("cycle %0d: edge %0d: awvalid %b wvalid %b arvalid %b, awready %b wready %b arready %b", cycle,
+                 axi.edge_count, axi_awvalid, axi_wvalid, axi_arvalid, axi.awready_seen, axi.wready_seen,
+                 axi.arready_seen);
+      end
+      if ((axi.bvalid_seen || axi.rvalid_seen) && !responded) begin
+        $display("error: cycle %0d: %s withdrawn in reset got a response: bvalid %b rvalid %b at cfg_clk edge %0d",
+                 cycle, what, axi.bvalid_seen, axi.rvalid_seen, axi.edge_count);
+        responded = 1'b1;
+        errors++;
+      end
+      if (edge_index == ready_edge + 3) begin
+        axi_quiet_watch = 1'b1;
+      end
+      if (edge_index == ready_edge + 8) begin
+        @(negedge clk);
+        axi_quiet_watch = 1'b0;
+        cfg_rst_n = 1'b1;
+        release_edge = edge_index;
+      end
+    end
+    axi.release_bus();
+
+    reg_read(STATUS, value);
+    if ((value & 32'h3) != 32'h0) begin
+      $display("error: STATUS 0x%08h after a %s withdrawn in reset, expected no core reset and no test", value, what);
+      errors++;
+    end
+    reg_read(BIST_CONTROL, value);
+    if ((value & 32'h1) != 32'h0) begin
+      $display("error: BIST_CONTROL 0x%08h after a %s withdrawn in reset", value, what);
+      errors++;
+    end
+    reg_read(BIST_RESULT, value);
+    if (value != 32'h0) begin
+      $display("error: BIST_RESULT 0x%08h after a %s withdrawn in reset", value, what);
+      errors++;
+    end
+    reg_read(PICTURE, value);
+    if (value != PICTURE_RESET) begin
+      $display("error: PICTURE 0x%08h after a %s withdrawn in reset, expected the reset value", value, what);
+      errors++;
+    end
+
+    steady_watch = 1'b0;
+    errors += steady_falls;
+    intake_hold = 1'b0;
+    request_hold = 1'b0;
+  endtask
+
   task automatic test_cfg_reset();
     logic [31:0] data;
+    int          withdrawn_errors;
     load_case("ratio2");
     set_stream(1);
     error_request[1] = 1'b1;
+
+    // A slow source keeps the picture in flight through the configuration
+    // resets
+    base_flow = FLOW_RATE;
+    base_rate = 190;
     reg_write(IRQ_ENABLE, 32'h2);
     reg_check(IRQ_ENABLE, 32'h2, 32'h7);
     start_stream();
@@ -1222,6 +1409,16 @@ module brayer_ilp_tb #(
     reg_check(BIST_CONTROL, 32'h0, 32'h1);
     reg_check(BIST_RESULT, 32'h0);
     read_lanes();
+
+    // Accesses withdrawn in the master's reset
+    require_traffic("withdrawn accesses");
+    withdrawn_errors = 0;
+    withdrawn_access(1'b0, PICTURE, 32'h0, withdrawn_errors);
+    withdrawn_access(1'b1, BIST_CONTROL, 32'h1, withdrawn_errors);
+    if (withdrawn_errors != 0) begin
+      fail($sformatf("%0d errors on the accesses withdrawn in reset", withdrawn_errors));
+    end
+    require_traffic("after the withdrawn accesses");
     wait_stream_done();
     if (cfg_irq !== 1'b0) begin
       fail("cfg_irq high after the configuration reset");
@@ -1401,25 +1598,83 @@ module brayer_ilp_tb #(
 
   task automatic test_behind();
     string  window_error;
+    string  intake_error;
     int     window;
     int     stalled_cycles;
     int     throttled;
+    longint first_cycle;
+    longint last_cycle;
+    longint intake_cycles;
+    int     low_run;
+    bit     after_mb_end;
+    int     extra;
+    int     extra_cycles;
+    int     extra_runs;
+    int     longest_extra;
     // At most two pictures are in the block, so only a picture wider than
     // the window fills it
     load_case("minrate");
     window_error = "";
+    intake_error = "";
     window = 128;
     set_stream(1);
     $display("case sent %0d times, %0d base MBs against a window of %0d", repeats, info_limit, window);
     request_hold = 1'b1;
     start_stream();
 
-    // Fill the window with requests held back
+    // Fill the window with requests held back. The source offers a beat in
+    // every cycle, so base_ready alone sets the intake rate until the window
+    // is full. A low run of base_ready right after an MB's last beat is
+    // allowed its two MB-end cycles.
     stalled_cycles = 0;
+    first_cycle = -1;
+    last_cycle = -1;
+    low_run = 0;
+    after_mb_end = 1'b0;
+    extra_cycles = 0;
+    extra_runs = 0;
+    longest_extra = 0;
     while (stalled_cycles < 400) begin
       @(posedge clk);
+      if (base_valid && !base_ready && base_sent < window * MB_BEATS) begin
+        low_run++;
+      end else if (base_valid && base_ready) begin
+        extra = low_run - (after_mb_end ? 2 : 0);
+        if (extra > 0) begin
+          extra_cycles += extra;
+          extra_runs++;
+          longest_extra = (extra > longest_extra) ? extra : longest_extra;
+        end
+        low_run = 0;
+        after_mb_end = (base_sent % MB_BEATS == MB_BEATS - 1);
+        if (base_sent == 0) begin
+          first_cycle = cycle;
+        end
+        if (base_sent == window * MB_BEATS - 1) begin
+          last_cycle = cycle;
+        end
+      end
       stalled_cycles = (base_valid && !base_ready) ? stalled_cycles + 1 : 0;
     end
+
+    // 96 beats and two MB-end cycles a base MB
+    intake_cycles = last_cycle - first_cycle + 3;
+    $display("intake: %0d base MBs in %0d cycles from the first beat, %0.2f cycles a base MB", window,
+             intake_cycles, real'(intake_cycles) / real'(window));
+    $display("intake: base_ready low for %0d cycles besides the MB ends, in %0d runs, the longest %0d cycles",
+             extra_cycles, extra_runs, longest_extra);
+    $display("FIGURE intake_cycles %0d", intake_cycles);
+    if (first_cycle < 0 || last_cycle < 0 || intake_cycles > window * (MB_BEATS + 2)) begin
+      intake_error = $sformatf("%0d base MBs took %0d cycles from the first beat, expected at most %0d", window,
+                               intake_cycles, window * (MB_BEATS + 2));
+      $display("error: %s", intake_error);
+    end
+    if (longest_extra > 1) begin
+      intake_error = $sformatf("base_ready low for %0d cycles in a row besides an MB end, expected at most 1",
+                               longest_extra);
+      $display("error: %s", intake_error);
+    end
+
     // A short window is reported at the end, so the beats are still checked
     $display("cycle %0d: intake stopped at base beat %0d, information word %0d", cycle, base_sent, info_sent);
     if (base_sent != window * MB_BEATS || info_sent != window) begin
@@ -1445,6 +1700,9 @@ module brayer_ilp_tb #(
     reg_check(IRQ_STATUS, 32'h0, 32'h7);
     if (window_error != "") begin
       fail(window_error);
+    end
+    if (intake_error != "") begin
+      fail(intake_error);
     end
   endtask
 
@@ -1612,6 +1870,7 @@ module brayer_ilp_tb #(
     if (name == "ratio2")       return 40000;
     if (name == "ratio15")      return 40000;
     if (name == "workload")     return 250000;
+    if (name == "latency")      return 40000;
     if (name == "minrate")      return 150000;
     if (name == "minrate2")     return 8000000;
     if (name == "core_reset")   return 60000;
@@ -1627,8 +1886,9 @@ module brayer_ilp_tb #(
 
   task automatic run_test(input string name);
     if (name == "ratio2")       run_plain("ratio2");
-    if (name == "ratio15")      run_plain("ratio15");
+    if (name == "ratio15")      test_ratio15();
     if (name == "workload")     test_workload();
+    if (name == "latency")      test_latency();
     if (name == "minrate")      test_minrate();
     if (name == "minrate2")     test_minrate2();
     if (name == "core_reset")   test_core_reset();
