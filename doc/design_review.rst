@@ -22,9 +22,9 @@ The runs named in the tables are listed below.
 ============================  ================================================================================
 Name                          Run
 ============================  ================================================================================
-test=NAME                     Testbench run of one case: ratio2, ratio15, workload, minrate, core_reset,
-                              cfg_reset, pictures, bist, axi, backpressure, order or behind. Every run checks
-                              each prediction beat, flags included.
+test=NAME                     Testbench run: latency, ratio15, workload, minrate, core_reset, cfg_reset,
+                              pictures, bist, axi, backpressure, order or behind. Every run checks each
+                              prediction beat, flags included.
 signoff run --early           Sign-off of constraints and taps before routing, in all four modes, run in CI.
 scripts/check_floorplan.tcl   Floorplan check, run in CI.
 model/check_model.py          Checks of the reference model, among them the bank map, the window accounting
@@ -44,12 +44,12 @@ below.
 Item   Severity   Failing case                            Fix                                       Covered by
 =====  =========  ======================================  ========================================  ====================================
 R1     Serious    At ratio 1.5 base row 2j stays whole    The interface requires one base MB every  test=minrate (row_mb_cycles at most
-                  until sweep 3j + 1 ends, so 112 MBs of  190 cycles or faster while base_ready is  128). Unthrottled runs test=ratio2,
-                  row 2j + 1 must arrive within that one  high at ratio 1.5 (interface section 5).  ratio15 and workload (mb_cycles 384
-                  sweep of 180 MBs. A source at the                                                 / LANES). model/check_model.py
-                  picture's average rate stretches the                                              reproduces both.
-                  sweep to about 179 cycles an MB, and
-                  the ten tile slots hide only 1,280
+                  until sweep 3j + 1 ends, so 112 MBs of  190 cycles or faster while base_ready is  128). Unthrottled runs test=ratio15
+                  row 2j + 1 must arrive within that one  high at ratio 1.5 (interface section 5).  (ratio 1.5) and test=workload (ratio
+                  sweep of 180 MBs. A source at the                                                 2), each with the bar mb_cycles at
+                  picture's average rate stretches the                                              most 384 / LANES. test=behind
+                  sweep to about 179 cycles an MB, and                                              (intake_cycles). model/check_model.py
+                  the ten tile slots hide only 1,280                                                reproduces the rates.
                   cycles.
 R2     Serious    With a two-stage synchronizer a ready   The ready port registers are cleared one  test=core_reset and test=cfg_reset,
                   port is still high on the edge at       cycle before the logic enters reset and   with the reset in mid-traffic. No
