@@ -53,6 +53,17 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # ------------------------------------------------------------------------------
+# Peak power window
+# ------------------------------------------------------------------------------
+
+# Peak power is the workload with requests back to back, so power and IR
+# average only from its first prediction beat to its last, and leave out the
+# reset and the first base MBs ahead of any response.
+[power]
+from_ns = "production_start_ns"
+to_ns   = "production_end_ns"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
