@@ -86,24 +86,29 @@ module brayer_line_buffer
 
   // Reads win, so a word waits in its bank's queue for a cycle in which that
   // bank is idle. Two entries let the intake go on while a word waits out a
-  // run of reads. The data registers load only from the intake, and the
-  // read arbitration moves only the head pointer, to keep it off the data.
+  // run of reads. The data registers load only from the intake, and the read
+  // arbitration moves only the head pointer, to keep it off the data.
   localparam int QUEUE = 2;
+  localparam int QUEUE_BITS = $clog2(QUEUE);
 
-  logic                            write_accept;
-  logic [LB_BANKS-1:0][QUEUE-1:0]  entry_valid;
-  logic [10:0]                     entry_address [LB_BANKS][QUEUE];
-  logic [38:0]                     entry_data [LB_BANKS][QUEUE];
-  logic [LB_BANKS-1:0]             queue_head;
-  logic [LB_BANKS-1:0]             queue_tail;
-  logic [LB_BANKS-1:0]             queue_full;
-  logic [LB_BANKS-1:0]             pending_valid;
-  logic [10:0]                     pending_address [LB_BANKS];
-  logic [38:0]                     pending_data [LB_BANKS];
-  logic [LB_BANKS-1:0]             bank_read;
-  logic [LB_BANKS-1:0]             bank_write;
-  logic [LB_BANKS-1:0]             macro_ce;
-  logic [LB_BANKS-1:0]             macro_we;
+  logic                                   write_accept;
+  logic [LB_BANKS-1:0][QUEUE-1:0]         entry_valid;
+  logic [LB_BANKS-1:0][QUEUE-1:0][10:0]   entry_address;
+  logic [LB_BANKS-1:0][QUEUE-1:0][38:0]   entry_data;
+  logic [LB_BANKS-1:0][QUEUE_BITS-1:0]    queue_head;
+  logic [LB_BANKS-1:0][QUEUE_BITS-1:0]    queue_tail;
+  logic [LB_BANKS-1:0]                    queue_full;
+  logic [LB_BANKS-1:0]                    pending_valid;
+  logic [10:0]                            pending_address [LB_BANKS];
+  logic [38:0]                            pending_data [LB_BANKS];
+  logic [LB_BANKS-1:0]                    bank_read;
+  logic [LB_BANKS-1:0]                    bank_write;
+  logic [LB_BANKS-1:0]                    macro_ce;
+  logic [LB_BANKS-1:0]                    macro_we;
+
+  function automatic logic [QUEUE_BITS-1:0] queue_next(input logic [QUEUE_BITS-1:0] entry);
+    return (entry == QUEUE_BITS'(QUEUE - 1)) ? '0 : entry + 1'b1;
+  endfunction
 
   always_comb begin
     for (int bank = 0; bank < LB_BANKS; bank++) begin
@@ -129,11 +134,11 @@ module brayer_line_buffer
       for (int bank = 0; bank < LB_BANKS; bank++) begin
         if (bank_write[bank]) begin
           entry_valid[bank][queue_head[bank]] <= 1'b0;
-          queue_head[bank] <= !queue_head[bank];
+          queue_head[bank] <= queue_next(queue_head[bank]);
         end
         if (write_accept && (lb_write_bank == 3'(bank))) begin
           entry_valid[bank][queue_tail[bank]] <= 1'b1;
-          queue_tail[bank] <= !queue_tail[bank];
+          queue_tail[bank] <= queue_next(queue_tail[bank]);
         end
       end
     end
