@@ -316,7 +316,8 @@ the feed points, 2 um apart along each strap under each pad (189 for VDD and
 The limit is a static drop of 3% of the supply at 1.25 times peak power on
 each rail, which is 2.4% at peak power, since static drop is linear in
 current. Peak power is the power of the workload run (alternating intra and
-inter base MBs of noise, requests back to back), with each SRAM taken as
+inter base MBs of noise, requests back to back from the first to the last),
+averaged from its first prediction beat to its last, with each SRAM taken as
 active at 2.5 mW for each 2048x39 bank and 1.5 mW for each other macro. Run
 r11 measured 54.00 mW on the workload (an estimate).
 

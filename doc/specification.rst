@@ -742,7 +742,8 @@ each pad, into the sign-off configuration (``signoff/brayer_ilp.bumps.toml``).
 The limit is a static drop of 3% of the supply at 1.25 times peak power on each
 rail. Static drop is linear in current, so the limit at peak power is
 3 / 1.25 = 2.4%. Peak power is the power of the workload run (alternating intra
-and inter base MBs of noise, requests back to back), with 2.5 mW for each
+and inter base MBs of noise, requests back to back from the first to the last),
+averaged from its first prediction beat to its last, with 2.5 mW for each
 2048x39 bank and 1.5 mW for each other SRAM, every macro taken as active. The
 fakeram Liberty carries its own clock energy, so power and IR runs read a
 run-time copy without internal power (``make macro-views``), and the assumed
