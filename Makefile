@@ -478,14 +478,25 @@ ci-flow: check-floorplan check-floorplan-fails check-placed check-placed-fails
 # Own checks: scan flush and four-state reset
 # ------------------------------------------------------------------------------
 
-.PHONY: scan-sim scan-sim-fails xcheck xcheck-fails
+.PHONY: scan-sim scan-sim-fails scan-sim-final scan-sim-final-fails xcheck xcheck-fails
 
-# The flush runs on the placed database, whose chains are those of the stitch
-scan-sim: $(FLOW)/6_detail_place.odb
-	scripts/scan_shift_sim.sh $< $(FLOW)/5_1_scan_stitch.chains.rpt
+# The chains of a database are traced and held to the stitch's, then flushed.
+# Every stage after the placement puts buffers into them, so the sign-off
+# runs both on the final database.
+SCAN_SIM_DIR ?= build/dft/scan_sim
+SCAN_STITCHED = $(FLOW)/5_1_scan_stitch.odb
 
-scan-sim-fails: $(FLOW)/6_detail_place.odb
-	scripts/scan_shift_sim.sh --fails $< $(FLOW)/5_1_scan_stitch.chains.rpt
+scan-sim: $(FLOW)/6_detail_place.odb $(SCAN_STITCHED)
+	SCAN_SIM_DIR=$(SCAN_SIM_DIR)/placed scripts/scan_shift_sim.sh $< $(SCAN_STITCHED)
+
+scan-sim-fails: $(FLOW)/6_detail_place.odb $(SCAN_STITCHED)
+	SCAN_SIM_DIR=$(SCAN_SIM_DIR)/placed_fails scripts/scan_shift_sim.sh --fails $< $(SCAN_STITCHED)
+
+scan-sim-final: $(FLOW)/final.odb $(SCAN_STITCHED)
+	SCAN_SIM_DIR=$(SCAN_SIM_DIR)/final scripts/scan_shift_sim.sh $< $(SCAN_STITCHED)
+
+scan-sim-final-fails: $(FLOW)/final.odb $(SCAN_STITCHED)
+	SCAN_SIM_DIR=$(SCAN_SIM_DIR)/final_fails scripts/scan_shift_sim.sh --fails $< $(SCAN_STITCHED)
 
 # Icarus cannot read all of the RTL's SystemVerilog, so the RTL is elaborated
 # by the synthesis front end first
@@ -557,7 +568,7 @@ signoff: $(FLOW)/final.gds views macro-views
 
 signoff-scripts: $(FLOW)/final.odb
 	CHECK_ODB=$(FLOW)/final.odb $(CHECK_FLOORPLAN) 2>&1 | tee $(FLOW)/check_floorplan_final.rpt
-	$(MAKE) xcheck scan-sim bumps-check
+	$(MAKE) xcheck scan-sim-final scan-sim-final-fails bumps-check
 
 clean-flow:
 	rm -rf $(FLOW)

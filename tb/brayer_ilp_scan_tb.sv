@@ -34,14 +34,18 @@ module brayer_ilp_scan_tb;
   // --------------------------------------------------------------------------
 
   int lengths [CHAINS];
+  int inversions [CHAINS];
   int length_most;
 
   task automatic read_chains();
     string path;
     string line;
+    string first;
+    string last;
     int    file;
     int    chain;
     int    length;
+    int    inverted;
     int    count;
     int    seen [CHAINS];
 
@@ -62,13 +66,15 @@ module brayer_ilp_scan_tb;
       if (line.len() == 0 || line[0] == "#" || line == "\n") begin
         continue;
       end
-      if ($sscanf(line, "%d %d", chain, length) != 2 || chain < 0 || chain >= CHAINS
-          || length < 1 || length > LENGTH_MAX || seen[chain]) begin
+      if ($sscanf(line, "%d %d %s %s %d", chain, length, first, last, inverted) != 5
+          || chain < 0 || chain >= CHAINS || length < 1 || length > LENGTH_MAX
+          || inverted < 0 || seen[chain]) begin
         $display("SCAN FAIL unreadable line in %s: %s", path, line);
         $finish;
       end
       seen[chain] = 1;
       lengths[chain] = length;
+      inversions[chain] = inverted;
       count++;
     end
     $fclose(file);
@@ -99,7 +105,7 @@ module brayer_ilp_scan_tb;
   // --------------------------------------------------------------------------
 
   // The bit driven in cycle n reaches scan_out in cycle n + length, inverted
-  // once for every SDFH stage.
+  // as often as the traced chain has inverting stages.
   int errors [CHAINS];
   int checked [CHAINS];
 
@@ -117,7 +123,7 @@ module brayer_ilp_scan_tb;
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= lengths[chain] && cycle < lengths[chain] + STREAM) begin
-          expected = pattern(chain, cycle - lengths[chain]) ^ lengths[chain][0];
+          expected = pattern(chain, cycle - lengths[chain]) ^ inversions[chain][0];
           checked[chain]++;
           if (scan_out[chain] !== expected) begin
             if (errors[chain] < 4) begin
