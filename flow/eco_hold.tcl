@@ -16,10 +16,14 @@ source [file join [file dirname [info script]] eco_common.tcl]
 if {![info exists eco_pass]} {
   set eco_pass mbist
 }
+# The mbist pass repairs to a wider margin than the shift pass, because it
+# reads the nets that the shift pass routes afterwards before their final
+# wires. In run r12 sign-off read the enable of bank 4 at -1.8 ps at FF,
+# where this pass, at a margin of 5 ps, had left every endpoint above 5 ps.
 set pass [dict get {
-  electrical {from 9_1_eco            to 9_2_eco_electrical mode mbist spef 9_1_eco            route 1}
-  mbist      {from 9_2_eco_electrical to 9_3_eco_hold       mode mbist spef 9_2_eco_electrical route 0}
-  shift      {from 9_3_eco_hold       to 9_4_eco_shift      mode shift spef 9_2_eco_electrical route 1}
+  electrical {from 9_1_eco            to 9_2_eco_electrical mode mbist spef 9_1_eco            route 1 margin 5}
+  mbist      {from 9_2_eco_electrical to 9_3_eco_hold       mode mbist spef 9_2_eco_electrical route 0 margin 12}
+  shift      {from 9_3_eco_hold       to 9_4_eco_shift      mode shift spef 9_2_eco_electrical route 1 margin 5}
 } $eco_pass]
 set from [dict get $pass from]
 
@@ -155,7 +159,7 @@ if {$eco_pass eq "electrical"} {
   # ----------------------------------------------------------------------------
 
   set cells_before [llength [$block getInsts]]
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
+  repair_timing -hold -hold_margin [dict get $pass margin] -max_buffer_percent 1 -verbose
   puts "hold buffers: [expr {[llength [$block getInsts]] - $cells_before}]"
 }
 global_connect
