@@ -22,7 +22,7 @@ if {![info exists eco_pass]} {
 # where this pass, at a margin of 5 ps, had left every endpoint above 5 ps.
 set pass [dict get {
   electrical {from 9_1_eco            to 9_2_eco_electrical mode mbist spef 9_1_eco            route 1 margin 5}
-  mbist      {from 9_2_eco_electrical to 9_3_eco_hold       mode mbist spef 9_2_eco_electrical route 0 margin 12}
+  mbist      {from 9_2_eco_electrical to 9_3_eco_hold       mode mbist spef 9_2_eco_electrical route 0 margin 10}
   shift      {from 9_3_eco_hold       to 9_4_eco_shift      mode shift spef 9_2_eco_electrical route 1 margin 5}
 } $eco_pass]
 set from [dict get $pass from]
