@@ -768,25 +768,25 @@ The first estimate of about 50,000 cells was low. At ``LANES`` = 4 the flat
 synthesis of the RTL of commit 5642513 has 61,837 logic cells (run r11,
 sign-off size check), under the ceiling of 1.5 times the plan. The count of
 each unit, from a mapping of the same RTL with hierarchy kept (``make
-unit-cells``, RVT cells without scan, 58,742 cells in all), is listed below
+unit-cells``, RVT cells without scan, 60,578 cells in all), is listed below
 against the first estimate.
 
 =====================  ===============  ==============
 Unit                   First estimate   Mapped cells
 =====================  ===============  ==============
-Residual upsampler     7,000            11,546
-Texture vertical       9,000            10,693
-Texture horizontal     9,000            9,736
-Line buffer            5,000            5,671
-Output                 3,000            6,215
-Tracker                6,000            4,955
-Tile buffers           3,000            3,235
+Residual upsampler     7,000            11,732
+Texture vertical       9,000            10,618
+Texture horizontal     9,000            9,711
+Line buffer            5,000            7,471
+Output                 3,000            6,229
+Tracker                6,000            4,946
+Tile buffers           3,000            3,184
 Intake                 2,000            1,695
 SRAM wrappers (12)     none             3,516
 Ping-pong buffer       1,500            916
-Registers              2,500            364
+Registers              2,500            360
 Memory BIST            3,000            177
-Clock and reset        100              22
+Clock and reset        100              23
 =====================  ===============  ==============
 
 The estimate was low in the three datapath units, which hold 54% of the cells,
