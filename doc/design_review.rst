@@ -116,8 +116,8 @@ C2     Serious    At ratio 2 a base source at the         The specification stat
                   row 67 feeds only sweep 134. The mode   released during its last sweep.           cycles. make minrate2-picture runs
                   decision stalls about 26,000 cycles,                                              the 135 rows and the next picture's
                   of which the tile slots hide 1,280.                                               first eight at that rate, outside
-                                                                                                    CI. On the RTL of commit 5642513 it
-                                                                                                    gave row_mb_cycles 126.57 over row 0
+                                                                                                    CI. On the RTL of release 1.3 it
+                                                                                                    gave row_mb_cycles 126.58 over row 0
                                                                                                     and 96.00 over every later row,
                                                                                                     across the picture boundary too.
 C3     Serious    A configuration reset alone breaks the  The divider and the gate keep running     test=cfg_reset.

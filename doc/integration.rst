@@ -354,10 +354,14 @@ location after placement. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, both on the south edge. Each ``scan_in`` and ``scan_out``
 passes through an AND with ``scan_en`` at its pin, so the pins are 0 outside
 shift. The flops are split into 16 upright strips of equal count, so the chain
-lengths differ by one at most, and run r11 stitched 642 or 643 of its 10,278
-flops a chain. The scan flush simulation of run r11 shifted each chain in 691
-cycles. SDFH
-has an inverted output only, so a chain inverts at every stage.
+lengths differ by one at most, and run r12 stitched 662 or 663 of its 10,598
+flops a chain. SDFH has an inverted output only, so a chain inverts at every
+stage. The hold passes after placement put buffers into the shift paths, 839
+cells in run r12's ``final.odb`` against 32 at the stitch. ``make
+scan-sim-final`` traces every chain of ``final.odb`` from ``scan_in`` to
+``scan_out``, holds its flops, order and inversions to the stitch, and shifts
+each chain in a simulation of that netlist. On run r12's ``final.odb`` every
+chain matched the stitch and shifted in 711 cycles.
 
 The test pins are set for each mode as listed below.
 
