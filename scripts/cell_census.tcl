@@ -73,7 +73,7 @@ proc clock_name {name} {
 }
 
 proc hold_name {name} {
-  return [regexp {^hold[0-9]+$} $name]
+  return [regexp {^hold(_extra_)?[0-9]+$} $name]
 }
 
 # Port, repair and split buffers. The resizer names its first load-splitting
