@@ -319,7 +319,7 @@ current. Peak power is the power of the workload run (alternating intra and
 inter base MBs of noise, requests back to back from the first to the last),
 averaged from its first prediction beat to its last, with each SRAM taken as
 active at 2.5 mW for each 2048x39 bank and 1.5 mW for each other macro. Run
-r11 measured 54.00 mW on the workload (an estimate).
+r12 measured 55.07 mW on the workload (an estimate).
 
 The block's drop is measured from the bump feed points, each held at the
 supply. The drop of the chip's grid, bumps and package up to those points adds
@@ -327,15 +327,18 @@ to it, and the sum must stay within the limit. The block's drop and the
 share left to the chip at peak power are listed below.
 
 =====  ===============================  ========================================
-Rail   Block's drop at peak (run r11)   Left to the chip at the bumps, at peak
+Rail   Block's drop at peak (run r12)   Left to the chip at the bumps, at peak
 =====  ===============================  ========================================
-VSS    2.17%                            0.23%
-VDD    1.77%                            0.63%
+VSS    2.397%                           0.003%
+VDD    2.052%                           0.348%
 =====  ===============================  ========================================
 
 The worst drop of both rails lies in the 16.2 um channel between the two
-ping-pong SRAMs (``u_pingpong0`` and ``u_pingpong1``), at (141, 104) um
-(``runs/r11_ir_vdd.png`` and ``runs/r11_ir_vss.png``).
+ping-pong SRAMs (``u_pingpong0`` and ``u_pingpong1``), at (130, 104) um, under
+the clock buffer ``clkbuf_1_0_0_clk_regs`` (``runs/r12_ir_vdd.png`` and
+``runs/r12_ir_vss.png``). On VSS it leaves the chip 0.003% of the supply, so
+the chip's grid, bumps and package must add no measurable drop to the VSS
+bumps over that channel at peak power.
 Both macros face the channel with their pins, so the cells that drive and
 capture their 256-bit words are dense there, and the macros on either side
 leave those cells only the part of the grid inside the channel.
@@ -445,6 +448,6 @@ derate. The figures below rest on them and are estimates:
 * Setup at SS and hold at FF on the paths through an SRAM, among them the
   BIST paths of mbist (the worst hold path through one, +5.0 ps in run r11).
 * The SRAM arcs of the timing models at SS, TT and FF.
-* The power on the workload (54.00 mW in run r11), with the assumed 2.5 mW and
+* The power on the workload (55.07 mW in run r12), with the assumed 2.5 mW and
   1.5 mW for the macros.
 * The static drop of section 5.3.

@@ -48,6 +48,10 @@ r11a   detail placement   -191.5     -8.86      (none)     (none)     (none)    
 r11    detail placement   -37.2      -0.40      (none)     (none)     (none)    61,837 logic    r11_release.rst
 r11    electrical ECO     stopped    (none)     (none)     (none)     28        (none)          r11_release.rst
 r11    sign-off run       +18.5      (none)     +4.8 ps    (none)     0         70,851 cells    r11_release.rst
+r12    detail placement   -47.6      -0.40      (none)     (none)     (none)    63,192 logic    r12_release.rst
+r12a   sign-off run       +18.0      (none)     -1.8 ps    (none)     0         72,254 cells    r12_release.rst
+r12b   mbist hold ECO     stopped    (none)     (none)     (none)     (none)    818 hold        r12_release.rst
+r12    sign-off run       +18.0      (none)     +4.6 ps    (none)     0         72,255 cells    r12_release.rst
 =====  =================  =========  =========  =========  =========  ========  ==============  ========================
 
 WNS and TNS of r02 are at ideal clocks after placement, those of r03 after the

@@ -2,9 +2,9 @@
 .. r12_release.rst    Rebuild after four port faults and three weak checks
 .. ===========================================================================
 
-=========================================================
+=============================================================
 Run r12: rebuild after four port faults and three weak checks
-=========================================================
+=============================================================
 
 1 What was run
 ==============
@@ -29,22 +29,22 @@ release 1.3. The failing lines on the old RTL are listed below, from Verilator
 runs of the new bench with the old model's vectors (the positions case with the
 new vectors).
 
-=========================================  =====================================  ==========================================
-Fault                                      Change                                 Failing line on b963342
-=========================================  =====================================  ==========================================
-Ratio 1.5 positions were                   ``d = -3, 8, 19`` in ``base_position`` ``mismatch: case positions beat 0 ...
-``floor((32x - 8) / 3)``, not the          and the residual unit's offset table   texture sample 2: got 117 expected 113``
-rounded positions of H.264 Annex G         (change 14)                            (test=ratio15)
-An AXI4-Lite access whose valids the       Both fires gated by the valids of      ``write withdrawn in reset got a response:
-master withdrew in its reset was           their channels (change 15)             bvalid 1`` and ``core ready fell with no
-answered and carried out                                                          input offered`` (test=cfg_reset)
-Ratio 1.5 at 101 to 104 cycles an MB at    Vertical pass decides the overlap at   ``104.50 cycles an MB over the worst row,
-LANES 4                                    cycle 84, not 80 (change 17)           expected at most 96.00 at 4 lanes``
-                                                                                  (test=ratio15)
-Intake at 106 cycles a base MB while       Two-word write queue for each bank     ``128 base MBs took 13655 cycles from the
-jobs read the line buffer                  (change 16)                            first beat, expected at most 12544``
-                                                                                  (test=behind)
-=========================================  =====================================  ==========================================
+=================================  ==============================  ==============================================
+Fault                              Change                          Failing line on b963342
+=================================  ==============================  ==============================================
+Ratio 1.5 positions were the       d = -3, 8, 19 in the position   mismatch: case positions beat 0 ... texture
+floor of (32x - 8) / 3, not the    function and the residual       sample 2: got 117 expected 113
+rounded positions of Annex G       unit's table (change 14)        (test=ratio15)
+An AXI4-Lite access withdrawn in   Both fires gated by the valids  write withdrawn in reset got a response:
+the master's reset was answered    of their channels (change 15)   bvalid 1 and core ready fell with no
+and carried out                                                    input offered (test=cfg_reset)
+Ratio 1.5 at 101 to 104 cycles     Overlap decided at cycle 84,    104.50 cycles an MB over the worst row,
+an MB at LANES 4                   not 80 (change 17)              expected at most 96.00 at 4 lanes
+                                                                   (test=ratio15)
+Intake at 106 cycles a base MB     Two-word write queue for each   128 base MBs took 13655 cycles from the
+while jobs read the line buffer    bank (change 16)                first beat, expected at most 12544
+                                                                   (test=behind)
+=================================  ==============================  ==============================================
 
 The model takes the standard's positions too, and ``model/check_model.py``
 compares its position function with Annex G's formula for 1,920 to 2,880 and
@@ -124,3 +124,117 @@ and the netlist has 22 digit registers in place of 23. Why these paths are
 about 10 ps worse than in run r11 was not worked out. The other 4 reported
 endpoints are the residual unit's read words from its plane count (-10.2 ps at
 worst).
+
+4 Flow
+======
+
+Stage times of the build (``build/flow/logs/times.txt``, 8 threads): synthesis
+268 s, global placement 481 s, clock tree 97 s, global route 264 s (no
+overflow), detailed route 1,974 s, setup ECO 34 s, electrical pass 1,427 s,
+mbist hold 61 s, shift hold 1,607 (1,476 in the first database's build) s, slew stage 34 s, finish 25 s and
+GDS 22 s. The routed block started the setup ECO at +17.98 ps, so that stage
+changed nothing. The electrical pass put 7 tie cells beside constant loads and
+routed clean at its first attempt, as did the shift hold pass, so no pass met
+DRT-1231. A first build, with the write queues as unpacked arrays, was stopped
+at global placement and started again once they were packed, since synthesis
+may infer a memory from an unpacked array (change 2 of the freeze list).
+
+The first database (r12a) failed sign-off on hold alone. Every other check
+passed, with setup +17.96 ps, power 55.07 mW and a static drop of 2.3966% on
+VSS and 2.0519% on VDD::
+
+    fail hold/func/FF: -0.001753 ns (at least 0), u_line_buffer.macro_ce[4]$_SDFF_PP0_/QN
+        to u_line_buffer.u_lb_bank4.u_macro/ce_in; 1 of 22307 endpoints miss
+
+The mbist hold pass had left every endpoint above its 5 ps margin (``final |
+... | 5.004``), so sign-off read this path 6.8 ps below the pass. The path
+holds one hold buffer and ends in a 12 fF wire to the SRAM pin, and the SRAM
+clock pin is 35 ps of wire behind its clock buffer. Why the pass and sign-off
+differ by that much here was not worked out. A wider margin for the mbist pass
+(10 ps) found 1,184 endpoints below it and stopped at the pass's 1% buffer cap
+after 818 buffers::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Each buffer also adds current, and the drop on VSS was already 2.397%. The
+pass therefore keeps its 5 ps margin and puts one
+BUFx2 ahead of that enable pin (``flow/eco_hold.tcl``). The mbist pass then
+repeated the first database's repair exactly (39 buffers, 5.004 ps) and added
+the one buffer. The electrical pass was not run again for that last change. Its
+stamp was written again and its database kept, because the change lies in the
+branch of ``eco_hold.tcl`` that only the hold passes run. A clean build runs it
+again from the same inputs.
+
+5 Sign-off
+==========
+
+``signoff run signoff/brayer_ilp.toml --record -j 15`` on the final database,
+with the views of ``make views-commit`` in place, took 32 minutes and ended
+with these lines::
+
+    PASS  slack        72 of 72 items passed, 1277 s
+    PASS  ir           2 of 2 items passed, 1723 s
+    SIGNOFF PASS brayer_ilp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The power check averaged the workload's activity over its production
+window (``note: activity is counted from 384.5 to 92470.5 ns of the run's
+92671.5``). The static drop is below, from the IR check's items::
+
+    drop/VDD  2.0519 % (at most 2.4), 14.4 mV at clkbuf_1_0_0_clk_regs (130.032, 103.95)
+    drop/VSS  2.3966 % (at most 2.4), 16.8 mV at clkbuf_1_0_0_clk_regs (130.032, 103.68)
+
+The worst setup path at SS runs from the horizontal pass's ``prep_count`` to
+the line buffer's port 0 word-rank registers (+18.0 ps). The worst hold path
+at FF runs from the horizontal pass's write data to ``u_pingpong1`` (+4.6 ps),
+and the bank 4 enable is no longer among the misses.
+
+``make signoff-scripts`` then ran on ``final.odb``. The floorplan and
+scan-target check passed every item (utilization 53.0%, SLVT 4,436 of 72,255
+cells), the four-state reset check passed (816 edges), the bump feed points
+matched the grid, and the scan chains traced as stitched (16 chains of 662 or
+663 of 10,598 flops, same order and inversions, 839 cells on the shift paths
+against 32 at the stitch) and shifted in 711 cycles. Its negative tests
+failed where they must: the opened SI in chain 5 alone, and the swapped chain
+9 and inverted chain 12 named by the trace. ``make census`` found no flop with
+a tied D or SI input.
+
+The main figures against run r11 are listed below. The power and IR figures
+of r12 are averaged over the production window only, and r11's over the whole
+workload run, which then held its requests in four pauses.
+
+===========================  ==============  ==============
+Figure                       r11             r12
+===========================  ==============  ==============
+Placed WNS, ideal clocks     -37.2 ps        -47.6 ps
+Placed TNS, ideal clocks     -0.40 ns        -0.40 ns
+Setup slack, SS              +18.5 ps        +18.0 ps
+Hold slack, FF               +4.8 ps         +4.6 ps
+Shift hold slack, SS         +17.7 ps        +17.8 ps
+Synthesized cells            67,216          68,743
+Logic cells (size check)     61,837          63,192
+Cells after routing          70,851          72,255
+Cell area                    9,745 um2       9,975 um2
+Wire length                  412,960 um      417,402 um
+Power at peak                54.00 mW        55.07 mW
+Static drop, VSS             2.17%           2.397%
+Static drop, VDD             1.77%           2.052%
+Workload run                 96,618 cycles   92,671 cycles
+===========================  ==============  ==============
+
+The drop rose by more than the power. The worst point moved from (141, 104) to
+(130, 104) in the same channel, under a clock buffer of the register tree's
+second level, and the cause of the rise was not worked out. The VSS figure
+leaves the chip 0.003% of the supply at the VSS bumps over that channel.
+
+6 Not run or not checked
+========================
+
+* The release run's result is given in the README.
+* LANES 5 and 6 were simulated (``make bench-lanes``), not built. LANES 5 fails
+  its rate bars (section 2).
+* The electrical pass was not run again after the last ``eco_hold.tcl`` change
+  (section 4).
+* Why the mbist hold pass read the bank 4 enable 6.8 ps better than sign-off,
+  and why the drop rose more than the power, were not worked out.
+
