@@ -189,7 +189,14 @@ the line buffer's port 0 word-rank registers (+18.0 ps). The worst hold path
 at FF runs from the horizontal pass's write data to ``u_pingpong1`` (+4.6 ps),
 and the bank 4 enable is no longer among the misses.
 
-``make signoff-scripts`` then ran on ``final.odb``. The floorplan and
+The release run, ``signoff run signoff/brayer_ilp.toml --release -j 15`` on the
+same database and views after the record was committed (38 minutes, with CI
+running beside it), compared the figures with the record and ended with::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS brayer_ilp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``make signoff-scripts`` ran on ``final.odb``. The floorplan and
 scan-target check passed every item (utilization 53.0%, SLVT 4,436 of 72,255
 cells), the four-state reset check passed (816 edges), the bump feed points
 matched the grid, and the scan chains traced as stitched (16 chains of 662 or
@@ -230,7 +237,6 @@ leaves the chip 0.003% of the supply at the VSS bumps over that channel.
 6 Not run or not checked
 ========================
 
-* The release run's result is given in the README.
 * LANES 5 and 6 were simulated (``make bench-lanes``), not built. LANES 5 fails
   its rate bars (section 2).
 * The electrical pass was not run again after the last ``eco_hold.tcl`` change
