@@ -59,6 +59,12 @@ module brayer_ilp
   output logic [15:0]  scan_out
 );
 
+  // Each MB takes a whole number of cycles, so only lane counts that divide
+  // 384 give one MB every 384 / LANES cycles.
+  if (LANES != 4 && LANES != 6) begin : g_lanes_check
+    $error("brayer_ilp: LANES must be 4 or 6, not %0d", LANES);
+  end
+
   // --------------------------------------------------------------------------
   // Clocks and resets
   // --------------------------------------------------------------------------
@@ -168,7 +174,6 @@ module brayer_ilp
 
   cfg_t            intake_cfg;
   logic            lb_write_valid;
-  logic            lb_write_ready;
   logic [2:0]      lb_write_bank;
   logic [10:0]     lb_write_address;
   logic [38:0]     lb_write_data;
@@ -219,7 +224,6 @@ module brayer_ilp
     .intake_cfg         (intake_cfg),
     .framing_error      (framing_error),
     .lb_write_valid     (lb_write_valid),
-    .lb_write_ready     (lb_write_ready),
     .lb_write_bank      (lb_write_bank),
     .lb_write_address   (lb_write_address),
     .lb_write_data      (lb_write_data),
@@ -236,7 +240,6 @@ module brayer_ilp
     .clk              (clk),
     .core_reset       (core_reset),
     .lb_write_valid   (lb_write_valid),
-    .lb_write_ready   (lb_write_ready),
     .lb_write_bank    (lb_write_bank),
     .lb_write_address (lb_write_address),
     .lb_write_data    (lb_write_data),

@@ -22,7 +22,6 @@ module brayer_intake
   output logic        framing_error,
 
   output logic        lb_write_valid,
-  input  logic        lb_write_ready,
   output logic [2:0]  lb_write_bank,
   output logic [10:0] lb_write_address,
   output logic [38:0] lb_write_data,
@@ -187,90 +186,35 @@ module brayer_intake
   end
 
   // --------------------------------------------------------------------------
-  // Skid buffer to the line buffer
+  // Line-buffer write
   // --------------------------------------------------------------------------
 
-  typedef struct packed {
-    logic [2:0]  bank;
-    logic [10:0] address;
-    logic [38:0] data;
-  } beat_t;
-
-  beat_t       incoming;
-  beat_t [1:0] spare;
-  logic  [1:0] spare_count;
-  logic  [1:0] spare_count_next;
-  logic        output_free;
-
-  // The bank and address are worked out here, off the line buffer's
-  // handshake, because its ready is a select of the bank's pending flag.
-  assign incoming    = {lb_bank(mb_phase, beat), lb_address(base_mb_count[6:0], mb_phase, beat), base_tag_q, base_data_q};
-  assign output_free = !lb_write_valid || lb_write_ready;
-
-  always_comb begin
-    if (!output_free) begin
-      spare_count_next = spare_count + 2'(base_take);
-    end else if (spare_count != 2'd0) begin
-      spare_count_next = spare_count - 2'd1 + 2'(base_take);
-    end else begin
-      spare_count_next = 2'd0;
-    end
-  end
-
+  // The line buffer takes a word in every cycle, so each beat goes out a
+  // cycle after it is taken. The bank and address are worked out here.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       lb_write_valid <= 1'b0;
-      spare_count    <= 2'd0;
     end else begin
-      if (output_free) begin
-        lb_write_valid <= (spare_count != 2'd0) || base_take;
-      end
-      spare_count <= spare_count_next;
+      lb_write_valid <= base_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_free) begin
-      if (spare_count != 2'd0) begin
-        {lb_write_bank, lb_write_address, lb_write_data} <= spare[0];
-      end else if (base_take) begin
-        {lb_write_bank, lb_write_address, lb_write_data} <= incoming;
-      end
+    if (base_take) begin
+      lb_write_bank    <= lb_bank(mb_phase, beat);
+      lb_write_address <= lb_address(base_mb_count[6:0], mb_phase, beat);
+      lb_write_data    <= {base_tag_q, base_data_q};
     end
   end
 
-  // Spares in arrival order, spare[0] oldest
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      if (spare_count == 2'd2) begin
-        spare[0] <= spare[1];
-      end else if (spare_count == 2'd1 && base_take) begin
-        spare[0] <= incoming;
-      end
-      if (spare_count == 2'd2 && base_take) begin
-        spare[1] <= incoming;
-      end
-    end else if (base_take) begin
-      if (spare_count == 2'd0) begin
-        spare[0] <= incoming;
-      end else if (spare_count == 2'd1) begin
-        spare[1] <= incoming;
-      end
-    end
-  end
-
-  // The port register adds a beat in flight, so base_ready rises only with
-  // both spares free after this edge: a beat accepted on this edge and one on
-  // the next then find room even if the line buffer takes neither. Ready also
-  // stays low for two cycles after the last beat of each MB, until
+  // Ready stays low for two cycles after the last beat of each MB, until
   // base_allowed has seen the next MB number.
   logic port_last_beat;
 
   assign port_last_beat = base_take ? (beat == 7'(MB_WORDS - 2)) : last_beat;
 
   always_ff @(posedge clk) begin
-    base_ready <= !port_hold && base_allowed && (spare_count_next == 2'd0) &&
-                  !(base_accept && port_last_beat) && !(base_take && last_beat);
+    base_ready <= !port_hold && base_allowed && !(base_accept && port_last_beat) && !(base_take && last_beat);
   end
 
   // --------------------------------------------------------------------------
@@ -363,7 +307,6 @@ module brayer_intake
 
   always @(posedge clk) begin
     if (!core_reset) begin
-      a_skid_room: assert (!base_take || output_free || spare_count != 2'd2);
       a_info_gap: assert (!(info_take && info_write_valid));
     end
   end

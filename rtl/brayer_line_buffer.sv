@@ -9,7 +9,6 @@ module brayer_line_buffer
   input  logic                 core_reset,
 
   input  logic                 lb_write_valid,
-  output logic                 lb_write_ready,
   input  logic [2:0]           lb_write_bank,
   input  logic [10:0]          lb_write_address,
   input  logic [38:0]          lb_write_data,
@@ -53,13 +52,16 @@ module brayer_line_buffer
   logic [10:0]         read1_address [WORDS];
   logic [WORDS-1:0]    read0_enable;
   logic [WORDS-1:0]    read1_enable;
+  logic [LB_BANKS-1:0] read0_wanted;
   logic [LB_BANKS-1:0] read0_banks;
   logic [LB_BANKS-1:0] read1_banks;
+  logic                read0_accept;
   logic                read1_accept;
 
   always_comb begin
-    read0_banks = '0;
-    read1_banks = '0;
+    read0_wanted = '0;
+    read0_banks  = '0;
+    read1_banks  = '0;
     for (int word = 0; word < WORDS; word++) begin
       read0_bank[word]    = lb_bank(rd0_word[word].phase, rd0_word[word].index);
       read1_bank[word]    = lb_bank(rd1_word[word].phase, rd1_word[word].index);
@@ -69,29 +71,26 @@ module brayer_line_buffer
       read1_enable[word]  = rd1_word[word].enable;
       read1_banks         = read1_banks | rd1_bank_select[word];
       for (int bank = 0; bank < LB_BANKS; bank++) begin
-        if (read0_enable[word] && (read0_bank[word] == 3'(bank))) begin
-          read0_banks[bank] = 1'b1;
+        if (rd0_word[word].enable && (read0_bank[word] == 3'(bank))) begin
+          read0_wanted[bank] = 1'b1;
         end
       end
     end
+    read0_banks = rd0_valid ? read0_wanted : '0;
   end
-
-  assign rd0_ready    = 1'b1;
-  assign rd1_ready    = (read0_banks & read1_banks) == '0;
-  assign read1_accept = rd1_valid && rd1_ready;
 
   // --------------------------------------------------------------------------
   // Pending writes, a short queue for each bank
   // --------------------------------------------------------------------------
 
-  // Reads win, so a word waits in its bank's queue for a cycle in which that
-  // bank is idle. Two entries let the intake go on while a word waits out a
-  // run of reads. The data registers load only from the intake, and the read
-  // arbitration moves only the head pointer, to keep it off the data.
+  // A word waits in its bank's queue for a cycle without a read, until the
+  // queue is full. A full queue then writes its oldest word, and the intake's
+  // next word takes the freed entry on the same edge. The data registers load
+  // only from the intake, and the read arbitration moves only the head
+  // pointer, to keep it off the data.
   localparam int QUEUE = 2;
   localparam int QUEUE_BITS = $clog2(QUEUE);
 
-  logic                                   write_accept;
   logic [LB_BANKS-1:0][QUEUE-1:0]         entry_valid;
   logic [LB_BANKS-1:0][QUEUE-1:0][10:0]   entry_address;
   logic [LB_BANKS-1:0][QUEUE-1:0][38:0]   entry_data;
@@ -119,10 +118,15 @@ module brayer_line_buffer
     end
   end
 
-  assign lb_write_ready = !queue_full[lb_write_bank];
-  assign write_accept   = lb_write_valid && lb_write_ready;
+  // A full queue writes ahead of both read ports, so it always has room for
+  // the intake's next word. Port 1 also gives way to every bank that port 0
+  // asks for, granted or not.
+  assign rd0_ready    = (read0_wanted & queue_full) == '0;
+  assign rd1_ready    = ((read0_banks | queue_full) & read1_banks) == '0;
+  assign read0_accept = rd0_valid && rd0_ready;
+  assign read1_accept = rd1_valid && rd1_ready;
 
-  assign bank_read  = read0_banks | (read1_accept ? read1_banks : '0);
+  assign bank_read  = (read0_accept ? read0_banks : '0) | (read1_accept ? read1_banks : '0);
   assign bank_write = pending_valid & ~bank_read;
 
   always_ff @(posedge clk) begin
@@ -136,7 +140,7 @@ module brayer_line_buffer
           entry_valid[bank][queue_head[bank]] <= 1'b0;
           queue_head[bank] <= queue_next(queue_head[bank]);
         end
-        if (write_accept && (lb_write_bank == 3'(bank))) begin
+        if (lb_write_valid && (lb_write_bank == 3'(bank))) begin
           entry_valid[bank][queue_tail[bank]] <= 1'b1;
           queue_tail[bank] <= queue_next(queue_tail[bank]);
         end
@@ -146,7 +150,7 @@ module brayer_line_buffer
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < LB_BANKS; bank++) begin
-      if (write_accept && (lb_write_bank == 3'(bank))) begin
+      if (lb_write_valid && (lb_write_bank == 3'(bank))) begin
         entry_address[bank][queue_tail[bank]] <= lb_write_address;
         entry_data[bank][queue_tail[bank]]    <= lb_write_data;
       end
@@ -360,7 +364,7 @@ module brayer_line_buffer
       port0_valid <= '0;
       port1_valid <= '0;
     end else begin
-      port0_valid <= {port0_valid[1:0], rd0_valid};
+      port0_valid <= {port0_valid[1:0], read0_accept};
       port1_valid <= {port1_valid[1:0], read1_accept};
     end
   end
@@ -436,6 +440,7 @@ module brayer_line_buffer
       a_port1_banks: assert (!rd1_valid || !read1_collision);
       a_port1_select: assert (!rd1_valid || !read1_select_wrong);
       a_report_bound: assert (reportable < 4'd8);
+      a_queue_room: assert (!lb_write_valid || !queue_full[lb_write_bank] || bank_write[lb_write_bank]);
     end
   end
 
