@@ -176,11 +176,7 @@ mb_cycles       Source at one beat a cycle, pred_ready  384 / LANES cycles an MB
                 high, next request always waiting       (96, 76.8 and 64 at LANES 4, 5 and 6), at either
                                                         ratio. The rows that wait for the first base rows
                                                         after a start (row 0 at ratio 2, rows 0 and 1 at
-                                                        ratio 1.5) follow the source instead. At ratio 1.5
-                                                        and LANES 6, rows 3j + 1 of a picture whose base
-                                                        rows fill the line-buffer window follow the
-                                                        intake's 98 cycles a base MB, about 65.3 cycles an
-                                                        MB (specification section 9).
+                                                        ratio 1.5) follow the source instead.
 row_mb_cycles   Source at the rate of the table above,  At most 128 cycles an MB, averaged over each
                 one request every 128 cycles            enhancement row. Each row is timed from the last
                                                         beat of the row before it. The first row after a

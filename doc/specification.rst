@@ -542,12 +542,6 @@ the next MB. The vertical pass decides at cycle 84 whether the next buffer is
 full, and its first reads of that buffer fall in cycles 85 to 95, so the next
 MB follows without a gap.
 
-At ratio 1.5 each row 3j + 1 needs two base MBs for every three enhancement
-MBs, and the intake takes 98 cycles a base MB, so such a row takes at least
-2 x 98 / 3 = 65.3 cycles an MB. Below 6 lanes this is faster than the paths.
-At 6 lanes it sets the pace of those rows where the window holds the intake
-back, as in a full-width picture.
-
 The latency from a request to the first prediction beat, for an MB already in
 the tile buffers, is budgeted in the table below from the edge that accepts the
 request. The limit is 8 cycles.
