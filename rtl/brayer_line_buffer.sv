@@ -52,16 +52,14 @@ module brayer_line_buffer
   logic [10:0]         read1_address [WORDS];
   logic [WORDS-1:0]    read0_enable;
   logic [WORDS-1:0]    read1_enable;
-  logic [LB_BANKS-1:0] read0_wanted;
   logic [LB_BANKS-1:0] read0_banks;
   logic [LB_BANKS-1:0] read1_banks;
   logic                read0_accept;
   logic                read1_accept;
 
   always_comb begin
-    read0_wanted = '0;
-    read0_banks  = '0;
-    read1_banks  = '0;
+    read0_banks = '0;
+    read1_banks = '0;
     for (int word = 0; word < WORDS; word++) begin
       read0_bank[word]    = lb_bank(rd0_word[word].phase, rd0_word[word].index);
       read1_bank[word]    = lb_bank(rd1_word[word].phase, rd1_word[word].index);
@@ -71,12 +69,11 @@ module brayer_line_buffer
       read1_enable[word]  = rd1_word[word].enable;
       read1_banks         = read1_banks | rd1_bank_select[word];
       for (int bank = 0; bank < LB_BANKS; bank++) begin
-        if (rd0_word[word].enable && (read0_bank[word] == 3'(bank))) begin
-          read0_wanted[bank] = 1'b1;
+        if (read0_enable[word] && (read0_bank[word] == 3'(bank))) begin
+          read0_banks[bank] = 1'b1;
         end
       end
     end
-    read0_banks = rd0_valid ? read0_wanted : '0;
   end
 
   // --------------------------------------------------------------------------
@@ -119,9 +116,10 @@ module brayer_line_buffer
   end
 
   // A full queue writes ahead of both read ports, so it always has room for
-  // the intake's next word. Port 1 also gives way to every bank that port 0
-  // asks for, granted or not.
-  assign rd0_ready    = (read0_wanted & queue_full) == '0;
+  // the intake's next word. Port 0 waits while any queue is full, to keep the
+  // bank map out of the horizontal pass's next read state. Port 1 waits only
+  // for its own banks, and for every bank that port 0 asks for.
+  assign rd0_ready    = queue_full == '0;
   assign rd1_ready    = ((read0_banks | queue_full) & read1_banks) == '0;
   assign read0_accept = rd0_valid && rd0_ready;
   assign read1_accept = rd1_valid && rd1_ready;
