@@ -97,7 +97,7 @@ LANES_FILES = $(patsubst rtl/brayer_ilp.sv,$(LANES_TOP),$(PICTURE_FILES))
 LANES_TESTS = ratio15 workload minrate behind
 
 $(LANES_TOP): rtl/brayer_ilp.sv
-	@[[ "$(LANES)" =~ ^[456]$$ ]] || { echo "bench-lanes: LANES is 4, 5 or 6, not $(LANES)"; exit 1; }
+	@[[ "$(LANES)" =~ ^[46]$$ ]] || { echo "bench-lanes: LANES is 4 or 6, not $(LANES)"; exit 1; }
 	@mkdir -p $(dir $@)
 	sed -E 's/^(  parameter int LANES = )[0-9]+$$/\1$(LANES)/' $< > $@
 	@grep -q '^  parameter int LANES = $(LANES)$$' $@ || { echo "bench-lanes: no LANES default in $<"; rm -f $@; exit 1; }

@@ -81,15 +81,14 @@ Block      Withdraws a valid without a transfer only when its logic enters reset
 The reconstruction stage sends each base MB as 96 beats in the format of
 section 4.1 of the specification, one beat a cycle at most. A source that keeps
 ``base_valid`` high runs at 96 beats in 98 cycles until the line-buffer window
-is full. The conditions that hold ``base_ready`` low are listed below.
+is full. Inside a base MB only a reset or a memory test holds ``base_ready``
+low. The conditions that hold it low are listed below.
 
 ============  ======================================================================================
 Condition     Holds base_ready low
 ============  ======================================================================================
 Window        While the line-buffer slot of the next base MB (n mod 128) still holds a base MB that
               is not released (specification section 6.1).
-Bank busy     While the next beat goes to a bank whose write queue of two words is full (section 13,
-              case 1).
 MB end        For two cycles after the last beat of each base MB.
 Picture       While the next base MB belongs to the picture after the next one, counted from the
               picture of the newest job released to the paths. Before the first job after a core
@@ -173,7 +172,7 @@ figures measured by the testbench.
 Figure          Condition                               Value
 ==============  ======================================  ==================================================
 mb_cycles       Source at one beat a cycle, pred_ready  384 / LANES cycles an MB over each enhancement row
-                high, next request always waiting       (96, 76.8 and 64 at LANES 4, 5 and 6), at either
+                high, next request always waiting       (96 and 64 at LANES 4 and 6), at either
                                                         ratio. The rows that wait for the first base rows
                                                         after a start (row 0 at ratio 2, rows 0 and 1 at
                                                         ratio 1.5) follow the source instead.
@@ -470,11 +469,10 @@ Where the order is free, either order gives the same result.
 =====  ========================================  ================================================================
 Case   Situation                                 Outcome
 =====  ========================================  ================================================================
-1      Intake write and texture or residual      The read wins. The word waits in the bank's write queue of two
-       read on one line-buffer bank in one       words and is written in the first cycle without a read of that
-       cycle                                     bank. Nothing is visible at the ports except that base_ready can
-                                                 be low for a cycle while the queue of the next beat's bank is
-                                                 full.
+1      Intake write and texture or residual      The read wins while the bank's write queue of two words has room.
+       read on one line-buffer bank in one       The word waits there and is written in the first cycle without a
+       cycle                                     read of that bank. A full queue writes its oldest word first, and
+                                                 the reads wait a cycle. Nothing is visible at the ports.
 2      Request for an MB that is still being     The request is held, and beat 0 follows once the MB is complete
        computed or whose base MBs are still      in the tile buffers. Nothing is sent early.
        being written

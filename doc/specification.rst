@@ -29,7 +29,7 @@ path upsamples inside base transform blocks into the residual tile buffer. The
 output stage sends a finished MB when the mode decision requests it.
 
 The number of filter lanes per path is the top-level parameter ``LANES``
-(4, 5 or 6). The block produces one enhancement MB every 384 / ``LANES``
+(4 or 6). The block produces one enhancement MB every 384 / ``LANES``
 cycles.
 
 2 Ports
@@ -419,12 +419,11 @@ pictures.
 -------------------------------------
 
 Every input of both channels is registered at its pin, and the intake works
-on the registered beat or word one cycle later. Its skid buffer holds two
-spare beats, because a beat waits in the port register while the next one can
-still be accepted. The intake computes each word's bank and 11-bit bank address
-(slot x 16 plus the word's rank in its bank) and offers it to the line buffer
-on ``lb_write_*`` (valid, ready, bank, address, 39-bit data of 36 sample bits
-and the 3-bit tag at the top). It sends each information
+on the registered beat or word one cycle later. The intake computes each
+word's bank and 11-bit bank address (slot x 16 plus the word's rank in its
+bank) and sends it to the line buffer on ``lb_write_*`` (valid, bank, address,
+39-bit data of 36 sample bits and the 3-bit tag at the top), which takes a word
+in every cycle. It sends each information
 word to the tracker on ``info_write_*`` (valid, 8-bit address n mod 256, 2-bit
 data). The line buffer pulses ``lb_word_written`` for each word written into a
 bank, counted from the registered write enables of the banks. The tracker counts those pulses, so base MB n is resident once
@@ -440,14 +439,18 @@ The line buffer has two read ports, port 0 for the texture pass (priority) and
 port 1 for the residual path. A request reads up to three words, each named by
 slot, index and column phase (``mb_x mod 3``). Port 1 also carries each
 word's bank as a one-hot select (``rd1_bank_select``), zero for a word that is
-not read. Port 0 is always accepted. Port
-1 is accepted when none of its banks is read by port 0 in the same cycle. The
-data of an accepted request is valid, with ``rd<p>_data_valid`` high, in the
-cycle that starts ``LB_READ_LATENCY`` = 3 edges after the accepting edge, in
-request order. Reads win over intake writes. A
-word of the intake waits in its bank's write queue of two words until the bank
-is free, and the intake is held while the queue of its next word's bank is
-full.
+not read. Port 0 is accepted
+while no bank's write queue is full. Port 1 is accepted when none of its banks
+is asked for by port 0 in the same cycle or has a full write queue. The data of
+an accepted request is valid, with ``rd<p>_data_valid`` high, in the cycle that
+starts ``LB_READ_LATENCY`` = 3 edges after the accepting edge, in request order.
+
+A word of the intake waits in its bank's write queue of two words and is
+written in the first cycle without a read of that bank. A full queue writes its
+oldest word ahead of both ports, and the intake's next word takes the freed
+entry on the same edge, so the intake is never held by the banks. Port 0 waits
+for any full queue, not only its own banks, to keep the bank map out of the
+horizontal pass's next read state.
 
 7.4 Jobs
 --------
@@ -531,8 +534,8 @@ of a line, across MB edges too, lie in three banks.
 
 An enhancement MB has 384 samples in each path, so ``LANES`` lanes give one MB
 every 384 / ``LANES`` cycles (96 at 4). Lanes take consecutive samples of the
-flattened order, so the rate holds for every ``LANES`` and MBs follow each
-other without a gap. The vertical texture pass and the residual path set the
+flattened order, and ``LANES`` (4 or 6) divides 384, so each MB takes exactly
+384 / ``LANES`` cycles and MBs follow each other without a gap. The vertical texture pass and the residual path set the
 rate. The horizontal pass produces at most 12 luma and 7 chroma intermediate
 lines an MB after the lines are clamped to the texture row, which is 304
 samples and 76 cycles at 4 lanes. It starts an MB only when the vertical pass
@@ -749,10 +752,11 @@ figures replace the model's.
 14.1 Size
 ---------
 
-``LANES`` is set within 4, 5 and 6 at the first synthesis, to bring the
-synthesized logic cells nearest 50,000. Three lanes would take 128 cycles an MB,
-the whole slot, so the window at the minimum source rate would not hold and
-three is not offered. Hold buffers at the SRAM inputs and the clock tree are
+``LANES`` is set to 4 or 6 at the first synthesis, to bring the synthesized
+logic cells nearest 50,000. Three lanes would take 128 cycles an MB, the whole
+slot, so the window at the minimum source rate would not hold. Five lanes do
+not divide 384, so an MB would take 77 cycles, not 76.8. Neither is offered,
+and the top stops at elaboration on any value but 4 and 6. Hold buffers at the SRAM inputs and the clock tree are
 counted apart from the synthesized cells. Room is left at each macro's pin edge
 for up to five hold buffers an input. The SRAM clock pins are hung on the
 register tree after clock tree synthesis, which roughly halves those buffers.
@@ -921,6 +925,17 @@ No.   Change                                      Reason
                                                   next buffer was full only at cycle 82,
                                                   and the vertical pass stopped for 17
                                                   cycles on every other MB.
+18    A full line-buffer write queue writes its   While the jobs read the banks, base_ready
+      oldest word ahead of both read ports, and   fell inside base MBs with base_valid
+      the intake's next word takes the freed      high: at LANES 4 for 118 cycles in 59
+      entry on the same edge. Port 0 waits        runs of two in test=minrate and for two
+      while any queue is full. The intake loses   cycles in the workload, at LANES 6 for
+      its skid buffer and ``lb_write_ready``      103 cycles in runs of up to four in
+      (section 7.3).                              test=behind (release 1.3 RTL).
+19    ``LANES`` is 4 or 6, and the top stops at   At LANES 5 every enhancement row took
+      elaboration on any other value (section     77.00 cycles an MB against 384 / 5 =
+      14.1).                                      76.80 at both ratios, because an MB
+                                                  takes a whole number of cycles.
 ====  ==========================================  ==========================================
 
 15 Verification

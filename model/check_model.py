@@ -221,13 +221,13 @@ began = time.time()
 print("MB period, unthrottled source, requests back to back")
 print("  ratio  lanes  mb_cycles  worst row")
 for ratio, name in ((0, "2"), (1, "1.5")):
-    for lanes in (4, 5, 6):
+    for lanes in (4, 6):
         result = model.simulate([model.full_size(ratio)] * 2, lanes)
         print("  %-5s  %5d  %9.2f  %9.2f" % (name, lanes, result["mb_cycles"], max(result["row_periods"])))
 
 print("Row MB period, ratio 1.5, source 205 cycles a base MB, requests back to back")
 print("  lanes  row_mb_cycles  after row 1")
-for lanes in (4, 5, 6):
+for lanes in (4, 6):
     periods = model.simulate([model.full_size(1)] * 2, lanes, source_period=205)["row_periods"]
     print("  %5d  %13.2f  %11.2f" % (lanes, max(periods), max(periods[2:])))
 
