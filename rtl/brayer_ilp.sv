@@ -59,10 +59,11 @@ module brayer_ilp
   output logic [15:0]  scan_out
 );
 
-  // Each MB takes a whole number of cycles, so only lane counts that divide
-  // 384 give one MB every 384 / LANES cycles.
-  if (LANES != 4 && LANES != 6) begin : g_lanes_check
-    $error("brayer_ilp: LANES must be 4 or 6, not %0d", LANES);
+  // Only four lanes keep one MB every 384 / LANES cycles. Five do not divide
+  // 384, and at six the horizontal pass has no cycle to spare for a line
+  // buffer wait.
+  if (LANES != 4) begin : g_lanes_check
+    $error("brayer_ilp: LANES must be 4, not %0d", LANES);
   end
 
   // --------------------------------------------------------------------------
