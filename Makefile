@@ -82,43 +82,6 @@ minrate2-picture-fails: $(PICTURE_RUN)/obj/bench $(PICTURE_RUN)/cases/minrate2/p
 	  || { echo "minrate2-picture failed the slow source for another reason"; exit 1; }
 	@echo "minrate2-picture rejects the slow source"
 
-# ------------------------------------------------------------------------------
-# Rate runs at another LANES
-# ------------------------------------------------------------------------------
-
-.PHONY: bench-lanes
-
-# The bench may not override the top's parameters, so the runs that hold a
-# rate bar are built on a copy of the RTL whose default is LANES, outside CI
-# (make bench-lanes LANES=6). The bars follow CAPABILITY.
-LANES_RUN   = build/bench_lanes$(LANES)
-LANES_TOP   = $(LANES_RUN)/rtl/brayer_ilp.sv
-LANES_FILES = $(patsubst rtl/brayer_ilp.sv,$(LANES_TOP),$(PICTURE_FILES))
-LANES_TESTS = ratio15 workload minrate behind
-
-$(LANES_TOP): rtl/brayer_ilp.sv
-	@[[ "$(LANES)" =~ ^[46]$$ ]] || { echo "bench-lanes: LANES is 4 or 6, not $(LANES)"; exit 1; }
-	@mkdir -p $(dir $@)
-	sed -E 's/^(  parameter int LANES = )[0-9]+$$/\1$(LANES)/' $< > $@
-	@grep -q '^  parameter int LANES = $(LANES)$$' $@ || { echo "bench-lanes: no LANES default in $<"; rm -f $@; exit 1; }
-
-$(LANES_RUN)/obj/bench: $(LANES_TOP) design.json $(PICTURE_FILES) $(wildcard tb/models/*.sv)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
-	  --top-module brayer_ilp_tb --Mdir $(LANES_RUN)/obj -o bench \
-	  $(LANES_FILES) tb/models/*.sv -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  > $(LANES_RUN)/compile.log 2>&1 || { tail -n 30 $(LANES_RUN)/compile.log; exit 1; }
-
-bench-lanes: $(LANES_RUN)/obj/bench
-	@failed=""; \
-	for test in $(LANES_TESTS); do \
-	  log=$(LANES_RUN)/$$test.log; start=$$(date +%s); \
-	  $(LANES_RUN)/obj/bench +test=$$test +period_ns=1 > $$log 2>&1 || true; \
-	  grep -E '^(error|FIGURE)' $$log | sed "s/^/$$test: /" || true; \
-	  if $(call bench_passed,$$log); then verdict=PASS; else verdict=FAIL; failed="$$failed $$test"; fi; \
-	  echo "$$test: $$verdict in $$(( $$(date +%s) - start )) s at LANES $(LANES)"; \
-	done; \
-	if [[ -n "$$failed" ]]; then echo "bench-lanes: failed at LANES $(LANES):$$failed"; exit 1; fi
-
 # ==============================================================================
 # Physical flow
 # ==============================================================================

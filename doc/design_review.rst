@@ -128,7 +128,7 @@ C3     Serious    A configuration reset alone breaks the  The divider and the ga
                   edges from even to odd core cycles. A   on cfg_clk, and the pins must stay low
                   master with its own aligned divider     for at least four clk cycles.
                   then loses a write.
-C4     Serious    The sizing rule can select 3 lanes,     LANES is restricted to 4, 5 or 6.         test=minrate at LANES 4
+C4     Serious    The sizing rule can select 3 lanes,     LANES is 4.                               test=minrate at LANES 4
                   which misses the 128-cycle slot at                                                (row_mb_cycles at most 128).
                   ratio 1.5. Each MB then takes 128
                   cycles, the whole slot, and at the

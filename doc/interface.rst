@@ -171,11 +171,11 @@ figures measured by the testbench.
 ==============  ======================================  ==================================================
 Figure          Condition                               Value
 ==============  ======================================  ==================================================
-mb_cycles       Source at one beat a cycle, pred_ready  384 / LANES cycles an MB over each enhancement row
-                high, next request always waiting       (96 and 64 at LANES 4 and 6), at either
-                                                        ratio. The rows that wait for the first base rows
-                                                        after a start (row 0 at ratio 2, rows 0 and 1 at
-                                                        ratio 1.5) follow the source instead.
+mb_cycles       Source at one beat a cycle, pred_ready  384 / LANES = 96 cycles an MB over each enhancement
+                high, next request always waiting       row, at either ratio. The rows that wait for the
+                                                        first base rows after a start (row 0 at ratio 2,
+                                                        rows 0 and 1 at ratio 1.5) follow the source
+                                                        instead.
 row_mb_cycles   Source at the rate of the table above,  At most 128 cycles an MB, averaged over each
                 one request every 128 cycles            enhancement row. Each row is timed from the last
                                                         beat of the row before it. The first row after a
@@ -471,8 +471,10 @@ Case   Situation                                 Outcome
 =====  ========================================  ================================================================
 1      Intake write and texture or residual      The read wins while the bank's write queue of two words has room.
        read on one line-buffer bank in one       The word waits there and is written in the first cycle without a
-       cycle                                     read of that bank. A full queue writes its oldest word first, and
-                                                 the reads wait a cycle. Nothing is visible at the ports.
+       cycle                                     read of that bank. A full queue writes its oldest word first. The
+                                                 texture pass's reads wait while any queue is full, and the
+                                                 residual path's while the queue of one of its banks is full.
+                                                 The intake is never held, and the rates of section 5 hold.
 2      Request for an MB that is still being     The request is held, and beat 0 follows once the MB is complete
        computed or whose base MBs are still      in the tile buffers. Nothing is sent early.
        being written

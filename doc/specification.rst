@@ -28,8 +28,8 @@ ping-pong buffer and then vertically into the texture tile buffer. The residual
 path upsamples inside base transform blocks into the residual tile buffer. The
 output stage sends a finished MB when the mode decision requests it.
 
-The number of filter lanes per path is the top-level parameter ``LANES``
-(4 or 6). The block produces one enhancement MB every 384 / ``LANES``
+The number of filter lanes per path is the top-level parameter ``LANES``,
+which is 4. The block produces one enhancement MB every 384 / ``LANES`` = 96
 cycles.
 
 2 Ports
@@ -435,13 +435,14 @@ into ``base_ready`` and ``info_ready``.
 7.3 Line buffer read ports
 --------------------------
 
-The line buffer has two read ports, port 0 for the texture pass (priority) and
+The line buffer has two read ports, port 0 for the texture pass and
 port 1 for the residual path. A request reads up to three words, each named by
 slot, index and column phase (``mb_x mod 3``). Port 1 also carries each
 word's bank as a one-hot select (``rd1_bank_select``), zero for a word that is
 not read. Port 0 is accepted
 while no bank's write queue is full. Port 1 is accepted when none of its banks
-is asked for by port 0 in the same cycle or has a full write queue. The data of
+has a full write queue or is asked for by port 0 in the same cycle, whether
+port 0 is accepted or waits. The data of
 an accepted request is valid, with ``rd<p>_data_valid`` high, in the cycle that
 starts ``LB_READ_LATENCY`` = 3 edges after the accepting edge, in request order.
 
@@ -463,7 +464,7 @@ beat, and all three channels are ready. The job names the enhancement MB, its
 picture configuration, its tile slot (job number mod 10), the slot and position
 of its first needed base MB, the intra and 8x8-transform flags of the up to six
 base MBs it needs, and the eight availability flags. Each path pulses
-``*_read_done`` when it has issued its last line-buffer read of a job. The
+``*_read_done`` when the line buffer has accepted its last read of a job. The
 tracker releases base MBs once both paths are done with a job.
 
 7.5 Tile buffer and output
@@ -534,8 +535,8 @@ of a line, across MB edges too, lie in three banks.
 
 An enhancement MB has 384 samples in each path, so ``LANES`` lanes give one MB
 every 384 / ``LANES`` cycles (96 at 4). Lanes take consecutive samples of the
-flattened order, and ``LANES`` (4 or 6) divides 384, so each MB takes exactly
-384 / ``LANES`` cycles and MBs follow each other without a gap. The vertical texture pass and the residual path set the
+flattened order, and 4 divides 384, so each MB takes exactly 96 cycles and MBs
+follow each other without a gap. The vertical texture pass and the residual path set the
 rate. The horizontal pass produces at most 12 luma and 7 chroma intermediate
 lines an MB after the lines are clamped to the texture row, which is 304
 samples and 76 cycles at 4 lanes. It starts an MB only when the vertical pass
@@ -752,11 +753,13 @@ figures replace the model's.
 14.1 Size
 ---------
 
-``LANES`` is set to 4 or 6 at the first synthesis, to bring the synthesized
-logic cells nearest 50,000. Three lanes would take 128 cycles an MB, the whole
-slot, so the window at the minimum source rate would not hold. Five lanes do
-not divide 384, so an MB would take 77 cycles, not 76.8. Neither is offered,
-and the top stops at elaboration on any value but 4 and 6. Hold buffers at the SRAM inputs and the clock tree are
+``LANES`` is set at the first synthesis within 3 to 6, to bring the
+synthesized logic cells nearest 50,000, and is 4. Three lanes would take 128
+cycles an MB, the whole slot, so the window at the minimum source rate would not
+hold. Five lanes do not divide 384, so an MB would take 77 cycles, not 76.8. At
+six lanes the horizontal pass has no cycle to spare for a line-buffer wait
+(section 14.3, change 19). The top stops at elaboration on any value but 4.
+Hold buffers at the SRAM inputs and the clock tree are
 counted apart from the synthesized cells. Room is left at each macro's pin edge
 for up to five hold buffers an input. The SRAM clock pins are hung on the
 register tree after clock tree synthesis, which roughly halves those buffers.
@@ -925,17 +928,23 @@ No.   Change                                      Reason
                                                   next buffer was full only at cycle 82,
                                                   and the vertical pass stopped for 17
                                                   cycles on every other MB.
-18    A full line-buffer write queue writes its   While the jobs read the banks, base_ready
-      oldest word ahead of both read ports, and   fell inside base MBs with base_valid
-      the intake's next word takes the freed      high: at LANES 4 for 118 cycles in 59
-      entry on the same edge. Port 0 waits        runs of two in test=minrate and for two
-      while any queue is full. The intake loses   cycles in the workload, at LANES 6 for
-      its skid buffer and ``lb_write_ready``      103 cycles in runs of up to four in
-      (section 7.3).                              test=behind (release 1.3 RTL).
-19    ``LANES`` is 4 or 6, and the top stops at   At LANES 5 every enhancement row took
+18    A full line-buffer write queue writes its   With the source at one beat a cycle and
+      oldest word ahead of both read ports, and   requests back to back, base_ready fell
+      the intake's next word takes the freed      inside base MBs with base_valid high
+      entry on the same edge. Port 0 waits        while the jobs read the banks: for 118
+      while any queue is full. The intake loses   cycles in 59 runs of two in test=minrate,
+      its skid buffer and ``lb_write_ready``      and for two cycles in the workload and
+      (section 7.3).                              in test=core_reset (release 1.3 RTL).
+19    ``LANES`` is 4, and the top stops at        At LANES 5 every enhancement row took
       elaboration on any other value (section     77.00 cycles an MB against 384 / 5 =
-      14.1).                                      76.80 at both ratios, because an MB
-                                                  takes a whole number of cycles.
+      14.1).                                      76.80, because an MB takes a whole
+                                                  number of cycles. At LANES 6 with change
+                                                  18, ratio 1.5 pictures of 120 x 4 and
+                                                  120 x 8 base MBs took 64.52 and 65.13
+                                                  cycles an MB over the worst row against
+                                                  64. Three- and four-word queues gave
+                                                  64.00 there but 64.08 on the 8 x 4
+                                                  picture of test=ratio15.
 ====  ==========================================  ==========================================
 
 15 Verification

@@ -204,7 +204,7 @@ for ratio in (0, 1):
     for mb, release in enumerate(release_of):
         expect(release >= last_use[mb], "ratio bit %d base MB %d released before job %d" % (ratio, mb, last_use[mb]))
 
-    for lanes, period in ((4, None), (6, None), (4, 205)):
+    for lanes, period in ((4, None), (4, 205)):
         result = model.simulate(configs, lanes, source_period=period)
         start = result["intake_start"]
         for job, need in enumerate(result["needs"]):
@@ -221,13 +221,13 @@ began = time.time()
 print("MB period, unthrottled source, requests back to back")
 print("  ratio  lanes  mb_cycles  worst row")
 for ratio, name in ((0, "2"), (1, "1.5")):
-    for lanes in (4, 6):
+    for lanes in (4,):
         result = model.simulate([model.full_size(ratio)] * 2, lanes)
         print("  %-5s  %5d  %9.2f  %9.2f" % (name, lanes, result["mb_cycles"], max(result["row_periods"])))
 
 print("Row MB period, ratio 1.5, source 205 cycles a base MB, requests back to back")
 print("  lanes  row_mb_cycles  after row 1")
-for lanes in (4, 6):
+for lanes in (4,):
     periods = model.simulate([model.full_size(1)] * 2, lanes, source_period=205)["row_periods"]
     print("  %5d  %13.2f  %11.2f" % (lanes, max(periods), max(periods[2:])))
 
@@ -235,7 +235,7 @@ print("Slowest source in cycles a base MB, requests every 128 cycles, two pictur
 print("  ratio  lanes  every row  after row 1")
 for ratio, name in ((0, "2"), (1, "1.5")):
     configs = [model.full_size(ratio)] * 2
-    for lanes in (4, 6):
+    for lanes in (4,):
         every = model.slowest_source(configs, lanes)
         steady = model.slowest_source(configs, lanes, skip_rows=2)
         expect(every is not None and steady is not None, "ratio %s lanes %d misses 128 cycles" % (name, lanes))
