@@ -1596,26 +1596,87 @@ module brayer_ilp_tb #(
     reg_check(IRQ_STATUS, 32'h0, 32'h7);
   endtask
 
+  // Base intake gaps of test_behind, counted per accepted beat
+  localparam int MB_END_CYCLES = 2;
+
+  int     intake_low     = 0;
+  int     inside_cycles  = 0;
+  int     inside_runs    = 0;
+  int     inside_longest = 0;
+  int     inside_beat    = -1;
+  longint inside_cycle   = -1;
+  int     start_waits    = 0;
+  int     start_longest  = 0;
+  int     start_beat     = -1;
+
+  task automatic clear_intake_gaps();
+    inside_cycles  = 0;
+    inside_runs    = 0;
+    inside_longest = 0;
+    inside_beat    = -1;
+    inside_cycle   = -1;
+    start_waits    = 0;
+    start_longest  = 0;
+    start_beat     = -1;
+  endtask
+
+  // Called once an edge. The low cycles since the previous accept are
+  // charged to the beat that ends them. A first beat may follow the MB-end
+  // cycles, and any wait for the window when window_wait is set.
+  task automatic note_intake(input bit window_wait);
+    int allowed;
+    if (base_valid && !base_ready) begin
+      intake_low++;
+    end else if (base_valid && base_ready) begin
+      if (base_sent % MB_BEATS != 0) begin
+        if (intake_low > 0) begin
+          inside_cycles += intake_low;
+          inside_runs++;
+          inside_longest = (intake_low > inside_longest) ? intake_low : inside_longest;
+          if (inside_beat < 0) begin
+            inside_beat  = base_sent;
+            inside_cycle = cycle;
+          end
+        end
+      end else if (!window_wait) begin
+        allowed = (base_sent > 0) ? MB_END_CYCLES : 0;
+        if (intake_low > allowed) begin
+          start_waits++;
+          start_longest = (intake_low > start_longest) ? intake_low : start_longest;
+          if (start_beat < 0) begin
+            start_beat = base_sent;
+          end
+        end
+      end
+      intake_low = 0;
+    end
+  endtask
+
+  function automatic string inside_message();
+    return {$sformatf("base_ready low for %0d cycles inside base MBs, in %0d runs, the longest %0d cycles",
+                      inside_cycles, inside_runs, inside_longest),
+            $sformatf(" (the first before beat %0d of base MB %0d, cycle %0d), expected none",
+                      inside_beat % MB_BEATS, inside_beat / MB_BEATS, inside_cycle)};
+  endfunction
+
   task automatic test_behind();
     string  window_error;
     string  intake_error;
+    string  start_error;
+    string  sweep_error;
     int     window;
     int     stalled_cycles;
     int     throttled;
     longint first_cycle;
     longint last_cycle;
     longint intake_cycles;
-    int     low_run;
-    bit     after_mb_end;
-    int     extra;
-    int     extra_cycles;
-    int     extra_runs;
-    int     longest_extra;
     // At most two pictures are in the block, so only a picture wider than
     // the window fills it
     load_case("minrate");
     window_error = "";
     intake_error = "";
+    start_error = "";
+    sweep_error = "";
     window = 128;
     set_stream(1);
     $display("case sent %0d times, %0d base MBs against a window of %0d", repeats, info_limit, window);
@@ -1624,29 +1685,15 @@ module brayer_ilp_tb #(
 
     // Fill the window with requests held back. The source offers a beat in
     // every cycle, so base_ready alone sets the intake rate until the window
-    // is full. A low run of base_ready right after an MB's last beat is
-    // allowed its two MB-end cycles.
+    // is full. Only the two MB-end cycles may hold a beat back.
     stalled_cycles = 0;
     first_cycle = -1;
     last_cycle = -1;
-    low_run = 0;
-    after_mb_end = 1'b0;
-    extra_cycles = 0;
-    extra_runs = 0;
-    longest_extra = 0;
+    intake_low = 0;
+    clear_intake_gaps();
     while (stalled_cycles < 400) begin
       @(posedge clk);
-      if (base_valid && !base_ready && base_sent < window * MB_BEATS) begin
-        low_run++;
-      end else if (base_valid && base_ready) begin
-        extra = low_run - (after_mb_end ? 2 : 0);
-        if (extra > 0) begin
-          extra_cycles += extra;
-          extra_runs++;
-          longest_extra = (extra > longest_extra) ? extra : longest_extra;
-        end
-        low_run = 0;
-        after_mb_end = (base_sent % MB_BEATS == MB_BEATS - 1);
+      if (base_valid && base_ready) begin
         if (base_sent == 0) begin
           first_cycle = cycle;
         end
@@ -1654,6 +1701,7 @@ module brayer_ilp_tb #(
           last_cycle = cycle;
         end
       end
+      note_intake(1'b0);
       stalled_cycles = (base_valid && !base_ready) ? stalled_cycles + 1 : 0;
     end
 
@@ -1661,18 +1709,24 @@ module brayer_ilp_tb #(
     intake_cycles = last_cycle - first_cycle + 3;
     $display("intake: %0d base MBs in %0d cycles from the first beat, %0.2f cycles a base MB", window,
              intake_cycles, real'(intake_cycles) / real'(window));
-    $display("intake: base_ready low for %0d cycles besides the MB ends, in %0d runs, the longest %0d cycles",
-             extra_cycles, extra_runs, longest_extra);
+    $display("intake: base_ready low for %0d cycles inside base MBs, in %0d runs, the longest %0d cycles",
+             inside_cycles, inside_runs, inside_longest);
+    $display("intake: %0d first beats held for more than the %0d MB-end cycles, the longest %0d cycles", start_waits,
+             MB_END_CYCLES, start_longest);
     $display("FIGURE intake_cycles %0d", intake_cycles);
     if (first_cycle < 0 || last_cycle < 0 || intake_cycles > window * (MB_BEATS + 2)) begin
       intake_error = $sformatf("%0d base MBs took %0d cycles from the first beat, expected at most %0d", window,
                                intake_cycles, window * (MB_BEATS + 2));
       $display("error: %s", intake_error);
     end
-    if (longest_extra > 1) begin
-      intake_error = $sformatf("base_ready low for %0d cycles in a row besides an MB end, expected at most 1",
-                               longest_extra);
+    if (inside_runs > 0) begin
+      intake_error = $sformatf("intake: %s", inside_message());
       $display("error: %s", intake_error);
+    end
+    if (start_waits > 0) begin
+      start_error = $sformatf("intake: %0d first beats held for over %0d cycles, the longest %0d, first base MB %0d",
+                              start_waits, MB_END_CYCLES, start_longest, start_beat / MB_BEATS);
+      $display("error: %s", start_error);
     end
 
     // A short window is reported at the end, so the beats are still checked
@@ -1684,15 +1738,24 @@ module brayer_ilp_tb #(
     end
     request_hold = 1'b0;
 
-    // Intake directly behind the sweep
+    // Intake directly behind the sweep. The low run that ends the fill
+    // carries on into the first beat here.
     throttled = 0;
+    clear_intake_gaps();
     while (base_sent < base_limit) begin
       @(posedge clk);
       if (base_valid && !base_ready) begin
         throttled++;
       end
+      note_intake(1'b1);
     end
     $display("cycle %0d: base source throttled for %0d cycles after the release", cycle, throttled);
+    $display("sweep: base_ready low for %0d cycles inside base MBs, in %0d runs, the longest %0d cycles",
+             inside_cycles, inside_runs, inside_longest);
+    if (inside_runs > 0) begin
+      sweep_error = $sformatf("sweep: %s", inside_message());
+      $display("error: %s", sweep_error);
+    end
     if (throttled == 0) begin
       fail("base source was never held by base_ready after the window filled");
     end
@@ -1703,6 +1766,12 @@ module brayer_ilp_tb #(
     end
     if (intake_error != "") begin
       fail(intake_error);
+    end
+    if (start_error != "") begin
+      fail(start_error);
+    end
+    if (sweep_error != "") begin
+      fail(sweep_error);
     end
   endtask
 
