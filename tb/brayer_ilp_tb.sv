@@ -235,6 +235,7 @@ module brayer_ilp_tb #(
              test_name, case_name, cycle, base_count_total, info_count_total, request_count_total,
              beat_count_total);
     $display("summary: register reads %0d writes %0d, checks %0d", axi_reads, axi_writes, check_count);
+    $display("summary: %s", mid_low_message());
   endtask
 
   task automatic fail(input string message);
@@ -264,6 +265,10 @@ module brayer_ilp_tb #(
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
                            input logic [1:0] expected_response = OKAY);
     logic [1:0] response;
+    // The readies can fall before the response is back
+    if (address == BIST_CONTROL && data[0]) begin
+      core_held = 1'b1;
+    end
     axi.write(address, data, response);
     axi_writes++;
     expect_value($sformatf("write response at 0x%03h", address), 32'(response), 32'(expected_response));
@@ -820,6 +825,53 @@ module brayer_ilp_tb #(
       steady_falls++;
     end
   end
+
+  // Inside a base MB only a core reset or a memory test may hold base_ready
+  // low. The watch stands aside from the cycle the bench asserts rst_n or
+  // writes BIST_CONTROL.START until the restarted stream's first beat is
+  // taken. A test started during traffic lets beats through for two more
+  // cycles, so only a beat 0 ends the hold.
+  bit     core_held       = 1'b1;
+  int     mid_low_cycles  = 0;
+  int     mid_low_runs    = 0;
+  int     mid_low_longest = 0;
+  int     mid_low_length  = 0;
+  longint mid_low_cycle   = -1;
+  int     mid_low_beat    = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_held = 1'b1;
+    end
+
+    if (base_valid && !base_ready && base_sent % MB_BEATS != 0 && !core_held) begin
+      if (mid_low_length == 0) begin
+        mid_low_runs++;
+      end
+      mid_low_length++;
+      mid_low_cycles++;
+      mid_low_longest = (mid_low_length > mid_low_longest) ? mid_low_length : mid_low_longest;
+      if (mid_low_cycle < 0) begin
+        mid_low_cycle = cycle;
+        mid_low_beat  = base_sent;
+      end
+    end else begin
+      mid_low_length = 0;
+    end
+
+    if (rst_n && base_valid && base_ready && base_sent == 0) begin
+      core_held = 1'b0;
+    end
+  end
+
+  function automatic string mid_low_message();
+    string first;
+    first = (mid_low_cycle < 0) ? "" :
+            $sformatf(", the first at cycle %0d before beat %0d of base MB %0d", mid_low_cycle,
+                      mid_low_beat % MB_BEATS, mid_low_beat / MB_BEATS);
+    return $sformatf("base_ready low inside base MBs for %0d cycles in %0d runs, the longest %0d cycles%s",
+                     mid_low_cycles, mid_low_runs, mid_low_longest, first);
+  endfunction
 
   // --------------------------------------------------------------------------
   // Picture configuration writer
@@ -2031,6 +2083,9 @@ module brayer_ilp_tb #(
 
     if (axi.failures != 0) begin
       fail("AXI4-Lite master reported a failure");
+    end
+    if (mid_low_runs > 0) begin
+      fail({mid_low_message(), ", expected none"});
     end
     $display("FIGURE cycles %0d", cycle);
     summary();
