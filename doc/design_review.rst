@@ -14,7 +14,7 @@ reset, configuration, test and physical faults. Each finding is listed with the
 case that fails, its severity, the fix and the run that covers it. A serious
 finding breaks function, rate or sign-off if left open. A minor finding is a
 wrong figure or a missing source that would mislead the implementation. Every
-finding below is fixed. The fixes are part of the specification and of the
+finding below is fixed except D3, which is open. The fixes are part of the specification and of the
 interface datasheet (doc/interface.rst).
 
 The runs named in the tables are listed below.
@@ -134,4 +134,45 @@ C4     Serious    The sizing rule can select 3 lanes,     LANES is 4.           
                   cycles, the whole slot, and at the
                   minimum source rate row 3j + 1 takes
                   about 132 cycles an MB.
+=====  =========  ======================================  ========================================  ====================================
+
+4 Findings on changes 18 and 19
+===============================
+
+Changes 18 and 19 of specification section 14.3 (a full write queue writes
+first, and ``LANES`` is 4) were reviewed against the requirements, the
+specification and the interface datasheet alone. The findings are given below.
+
+=====  =========  ======================================  ========================================  ====================================
+Item   Severity   Failing case                            Fix                                       Covered by
+=====  =========  ======================================  ========================================  ====================================
+D1     Serious    Port 0 now waits for a full queue, and  LANES is 4 (change 19). At four lanes     test=ratio15 and test=workload
+                  section 9 leaves the horizontal pass    the waits cost no MB cycle in any rate    (mb_cycles at most 96).
+                  2 to 3 cycles of slack at ratio 1.5.    run.                                      make wide15-picture (120 x 8 base
+                  Two words of a base MB go to one bank                                             MBs at ratio 1.5), outside CI.
+                  in consecutive beats four times (luma
+                  lines 12 to 15), and every three-word
+                  read of port 0 holds bank 0 or 3, so
+                  such a queue fills while both ports
+                  read.
+D2     Serious    At six lanes the horizontal pass has    LANES is 4, and the top stops at          Elaboration of the top with another
+                  no schedule with slack. Its 304         elaboration on any other value.           LANES.
+                  samples take at least 51 of the 64
+                  cycles, and a wait moves the handover.
+D3     Minor      A word of base MB n can wait in its     None in this change. A word waits until   Open. The tracker asserts only the
+                  queue while words of MB n + 1 are       its bank has a cycle without a read or    count (a_job_resident). No bench run
+                  written to other banks. The written     its queue fills, so the count can pass    has read a word that was still
+                  word count then passes 96 (n + 1), so   MB n by at most the words of MB n + 1     queued.
+                  MB n counts as resident with a word     sent in that wait. A fix needs a tag of
+                  still queued.                           the MB on each entry or a bound on the
+                                                          wait with reports delayed by it.
+D4     Minor      Interface case 1 said that the reads    Case 1 gives both wait rules and that     Review of the text.
+                  wait a cycle and left out that port 0   the intake is never held.
+                  waits for any full queue.
+D5     Minor      Section 7.3 called port 0 the           Priority dropped. A waiting port 0        Review of the text.
+                  priority port, left open whether a      request blocks port 1. read_done
+                  waiting port 0 request blocks port 1,   follows the accepted read.
+                  and read_done followed an issued read.
+D6     Minor      Section 14.3 lacked rows for the new    Rows 18 and 19.                           Review of the text.
+                  arbitration and the lane count.
 =====  =========  ======================================  ========================================  ====================================
