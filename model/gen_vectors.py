@@ -79,6 +79,8 @@ def case_pictures(name, rng):
         return [noise_picture(rng, config, one_inter_a_row(rng, config))]
     if name == "minrate2":
         return [noise_picture(rng, model.full_size(0), random_intra)]
+    if name == "wide15":
+        return [noise_picture(rng, model.Config(1, 120, 8, 12), random_intra)]
     if name == "positions":
         return [noise_picture(rng, model.Config(1, 2, 1, 2), lambda rng, row, column: 1)]
     raise ValueError(name)
@@ -86,12 +88,14 @@ def case_pictures(name, rng):
 
 CASES = ("ratio2", "ratio15", "workload", "minrate", "pictures", "intra15", "positions")
 
-# Full-size cases of about 66 MB, written into the build folder by their target
-LARGE_CASES = ("minrate2",)
+# Cases too large to keep (minrate2 about 66 MB, wide15 about 5 MB), written
+# into the build folder by their targets
+LARGE_CASES = ("minrate2", "wide15")
 
 # Each case seeds its own generator from its place in this list, so a new
 # case goes at the end and the others keep their content.
-SEED_ORDER = ("ratio2", "ratio15", "workload", "minrate", "pictures", "intra15", "minrate2", "positions")
+SEED_ORDER = ("ratio2", "ratio15", "workload", "minrate", "pictures", "intra15", "minrate2", "positions",
+              "wide15")
 
 
 # ----------------------------------------------------------------------------
