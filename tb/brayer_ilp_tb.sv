@@ -4,7 +4,8 @@
 
 `timescale 1ns/1ps
 
-// The full-size run of make minrate2-picture raises the memory sizes by -G
+// The full-size runs (make minrate2-picture, wide15-picture) raise the memory
+// sizes by -G
 module brayer_ilp_tb #(
   parameter int BASE_MAX    = 24576,
   parameter int INFO_MAX    = 256,
@@ -1245,6 +1246,19 @@ module brayer_ilp_tb #(
     reg_check(IRQ_STATUS, 32'h0, 32'h7);
   endtask
 
+  // Full-width ratio 1.5 picture with an unthrottled source and requests back
+  // to back, so that base rows arrive while the sweeps run. The vectors come
+  // from the build folder (+cases). Enhancement rows 0 and 1 follow the
+  // source, so the bar starts at row 2.
+  task automatic test_wide15();
+    real period;
+    run_plain("wide15");
+    period = worst_row_period(2, int'(picture_value[0][31:24]));
+    $display("FIGURE mb_cycles %0.2f", period);
+    $display("FIGURE lanes %0d", lanes);
+    check_mb_rate(period);
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] data;
     longint      release_cycle;
@@ -1994,6 +2008,7 @@ module brayer_ilp_tb #(
     if (name == "latency")      return 40000;
     if (name == "minrate")      return 150000;
     if (name == "minrate2")     return 8000000;
+    if (name == "wide15")       return 420000;
     if (name == "core_reset")   return 60000;
     if (name == "cfg_reset")    return 40000;
     if (name == "pictures")     return 60000;
@@ -2012,6 +2027,7 @@ module brayer_ilp_tb #(
     if (name == "latency")      test_latency();
     if (name == "minrate")      test_minrate();
     if (name == "minrate2")     test_minrate2();
+    if (name == "wide15")       test_wide15();
     if (name == "core_reset")   test_core_reset();
     if (name == "cfg_reset")    test_cfg_reset();
     if (name == "pictures")     test_pictures();
