@@ -43,16 +43,17 @@ vectors:
 bench: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
-.PHONY: minrate2-picture minrate2-picture-fails
+.PHONY: minrate2-picture minrate2-picture-fails wide15-picture wide15-picture-fails
 
-# Full ratio-2 picture and the next one's first rows at 253 cycles a base MB, outside CI
-PICTURE_RUN   = build/minrate2_picture
+# Full-size pictures, outside CI. Their vectors are too large for tests/cases,
+# so the model writes them into the build folder.
+PICTURE_RUN   = build/pictures
 PICTURE_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 PICTURE_SIZES = -GBASE_MAX=786432 -GINFO_MAX=8192 -GPRED_MAX=786432 -GREQUEST_MAX=32768 -GSTREAM_MAX=36864
-PICTURE_BENCH = $(PICTURE_RUN)/obj/bench +test=minrate2 +cases=$(PICTURE_RUN)/cases +period_ns=1
+picture_bench = $(PICTURE_RUN)/obj/bench +test=$(1) +cases=$(PICTURE_RUN)/cases +period_ns=1
 
-$(PICTURE_RUN)/cases/minrate2/pred.hex: model/gen_vectors.py model/brayer_model.py
-	python3 model/gen_vectors.py --out $(PICTURE_RUN)/cases minrate2
+$(PICTURE_RUN)/cases/%/pred.hex: model/gen_vectors.py model/brayer_model.py
+	python3 model/gen_vectors.py --out $(PICTURE_RUN)/cases $*
 
 $(PICTURE_RUN)/obj/bench: design.json $(PICTURE_FILES) $(wildcard tb/models/*.sv)
 	@mkdir -p $(PICTURE_RUN)
@@ -63,24 +64,48 @@ $(PICTURE_RUN)/obj/bench: design.json $(PICTURE_FILES) $(wildcard tb/models/*.sv
 
 # The verdict is the bench's last line ahead of Verilator's own report
 bench_passed   = ! grep -q 'BENCH FAIL' $(1) && [[ $$(grep -v '^- ' $(1) | tail -n 1) == "BENCH PASS" ]]
-picture_passed = grep -q '^FIGURE row_mb_cycles ' $(1) && $(call bench_passed,$(1))
+picture_passed = grep -q '^FIGURE $(2) ' $(1) && $(call bench_passed,$(1))
+
+# Test $(1), passed on its figure $(2)
+define picture_run
+	@start=$$(date +%s); \
+	$(call picture_bench,$(1)) > $(PICTURE_RUN)/$(1).log 2>&1 || true; \
+	echo "$(1)-picture: $$(( $$(date +%s) - start )) s"
+	@grep -E '^(error|mismatch|longest|summary|FIGURE)' $(PICTURE_RUN)/$(1).log || true
+	@if $(call picture_passed,$(PICTURE_RUN)/$(1).log,$(2)); then echo "PASS"; else echo "FAIL"; exit 1; fi
+endef
+
+# Test $(1) with the plusargs of tests/cases/$(1)_slow.plusargs must fail
+# with the error $(3) and no other
+define picture_fails
+	@$(call picture_bench,$(1)) $$(cat tests/cases/$(1)_slow.plusargs) > $(PICTURE_RUN)/$(1)_slow.log 2>&1 || true
+	@grep -E '^(error|FIGURE)' $(PICTURE_RUN)/$(1)_slow.log || true
+	@if $(call picture_passed,$(PICTURE_RUN)/$(1)_slow.log,$(2)); then \
+	  echo "$(1)-picture passed its slow run"; exit 1; fi
+	@grep -q '^error: .* $(3)' $(PICTURE_RUN)/$(1)_slow.log \
+	  || { echo "$(1)-picture failed its slow run for another reason"; exit 1; }
+	@echo "$(1)-picture rejects its slow run"
+endef
+
+# Full ratio-2 picture and the next one's first rows at 253 cycles a base MB.
+# A source slower than the minimum must fail on the row figure.
+MINRATE2_SLOW = cycles an MB over the worst row at a source of
 
 minrate2-picture: $(PICTURE_RUN)/obj/bench $(PICTURE_RUN)/cases/minrate2/pred.hex
-	@start=$$(date +%s); \
-	$(PICTURE_BENCH) > $(PICTURE_RUN)/run.log 2>&1 || true; \
-	echo "minrate2-picture: $$(( $$(date +%s) - start )) s"
-	@grep -E '^(error|mismatch|longest|summary|FIGURE)' $(PICTURE_RUN)/run.log || true
-	@if $(call picture_passed,$(PICTURE_RUN)/run.log); then echo "PASS"; else echo "FAIL"; exit 1; fi
+	$(call picture_run,minrate2,row_mb_cycles)
 
-# A source slower than the minimum must fail on the row figure
 minrate2-picture-fails: $(PICTURE_RUN)/obj/bench $(PICTURE_RUN)/cases/minrate2/pred.hex
-	@$(PICTURE_BENCH) $$(cat tests/cases/minrate2_slow.plusargs) > $(PICTURE_RUN)/slow.log 2>&1 || true
-	@grep -E '^(error|FIGURE)' $(PICTURE_RUN)/slow.log || true
-	@if $(call picture_passed,$(PICTURE_RUN)/slow.log); then \
-	  echo "minrate2-picture passed a source slower than the minimum"; exit 1; fi
-	@grep -q '^error: .* cycles an MB over the worst row at a source of' $(PICTURE_RUN)/slow.log \
-	  || { echo "minrate2-picture failed the slow source for another reason"; exit 1; }
-	@echo "minrate2-picture rejects the slow source"
+	$(call picture_fails,minrate2,row_mb_cycles,$(MINRATE2_SLOW))
+
+# Full-width ratio-1.5 picture at one base beat a cycle. Requests slower than
+# 384 / LANES cycles must fail on the MB figure.
+WIDE15_SLOW = cycles an MB over the worst row, expected at most
+
+wide15-picture: $(PICTURE_RUN)/obj/bench $(PICTURE_RUN)/cases/wide15/pred.hex
+	$(call picture_run,wide15,mb_cycles)
+
+wide15-picture-fails: $(PICTURE_RUN)/obj/bench $(PICTURE_RUN)/cases/wide15/pred.hex
+	$(call picture_fails,wide15,mb_cycles,$(WIDE15_SLOW))
 
 # ==============================================================================
 # Physical flow
