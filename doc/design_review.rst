@@ -31,6 +31,8 @@ model/check_model.py          Checks of the reference model, among them the bank
                               and the rates.
 make minrate2-picture         Full-size ratio-2 testbench run at the minimum source rate, outside CI, with
                               vectors written by the model at run time.
+make wide15-picture           Ratio 1.5 testbench run of 120 x 8 base MBs at one base beat a cycle, outside
+                              CI, with vectors written by the model at run time.
 Run records                   Records of the flow runs, with their reports.
 ============================  ================================================================================
 
