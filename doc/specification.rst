@@ -769,20 +769,20 @@ The first estimate of about 50,000 cells was low. At ``LANES`` = 4 the flat
 synthesis of the RTL of release 1.3 has 63,192 logic cells (run r12,
 sign-off size check), under the ceiling of 1.5 times the plan. The count of
 each unit, from a mapping of the same RTL with hierarchy kept (``make
-unit-cells``, RVT cells without scan, 60,578 cells in all), is listed below
+unit-cells``, RVT cells without scan, 60,045 cells in all), is listed below
 against the first estimate.
 
 =====================  ===============  ==============
 Unit                   First estimate   Mapped cells
 =====================  ===============  ==============
-Residual upsampler     7,000            11,732
-Texture vertical       9,000            10,618
-Texture horizontal     9,000            9,711
-Line buffer            5,000            7,471
+Residual upsampler     7,000            11,561
+Texture vertical       9,000            10,627
+Texture horizontal     9,000            9,681
+Line buffer            5,000            7,538
 Output                 3,000            6,229
-Tracker                6,000            4,946
-Tile buffers           3,000            3,184
-Intake                 2,000            1,695
+Tracker                6,000            4,941
+Tile buffers           3,000            3,242
+Intake                 2,000            1,234
 SRAM wrappers (12)     none             3,516
 Ping-pong buffer       1,500            916
 Registers              2,500            360
