@@ -766,7 +766,7 @@ register tree after clock tree synthesis, which roughly halves those buffers.
 SLVT cells stay at or below 35% of all cells.
 
 The first estimate of about 50,000 cells was low. At ``LANES`` = 4 the flat
-synthesis of the RTL of release 1.3 has 63,192 logic cells (run r12,
+synthesis of the RTL of release 1.4 has 62,734 logic cells (run r13,
 sign-off size check), under the ceiling of 1.5 times the plan. The count of
 each unit, from a mapping of the same RTL with hierarchy kept (``make
 unit-cells``, RVT cells without scan, 60,045 cells in all), is listed below

@@ -52,6 +52,8 @@ r12    detail placement   -47.6      -0.40      (none)     (none)     (none)    
 r12a   sign-off run       +18.0      (none)     -1.8 ps    (none)     0         72,254 cells    r12_release.rst
 r12b   mbist hold ECO     stopped    (none)     (none)     (none)     (none)    818 hold        r12_release.rst
 r12    sign-off run       +18.0      (none)     +4.6 ps    (none)     0         72,255 cells    r12_release.rst
+r13    detail placement   -4.7       -0.01      (none)     (none)     (none)    62,734 logic    r13_release.rst
+r13    sign-off run       +6.5       (none)     -3.6 ps    (none)     0         71,074 cells    r13_release.rst
 =====  =================  =========  =========  =========  =========  ========  ==============  ========================
 
 WNS and TNS of r02 are at ideal clocks after placement, those of r03 after the
