@@ -19,7 +19,7 @@ written for these faults.
 
 The flow was run with ``make gds THREADS=8`` from an empty build folder, then
 ``make views-commit``, ``make signoff-scripts``, the sign-off run with
-``--record`` and the release run.
+``--record``. The release run was not made.
 
 2 Faults, changes and tests
 ===========================
