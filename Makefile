@@ -156,7 +156,7 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/logs/times.txt
 endef
 
-.PHONY: synth floorplan pdn scan global-place scan-stitch detail-place cts hold hold-shift global-route detail-route eco eco-electrical eco-hold eco-shift eco-slew finish gds check-floorplan check-floorplan-fails check-placed check-placed-fails layout-image ci-flow clean-flow
+.PHONY: synth floorplan pdn scan global-place scan-stitch detail-place cts hold hold-shift global-route detail-route eco eco-electrical eco-hold eco-shift eco-slew eco-final-hold finish gds check-floorplan check-floorplan-fails check-placed check-placed-fails layout-image ci-flow clean-flow
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -175,6 +175,7 @@ eco-electrical: $(FLOW)/9_2_eco_electrical.odb
 eco-hold: $(FLOW)/9_3_eco_hold.odb
 eco-shift: $(FLOW)/9_4_eco_shift.odb
 eco-slew: $(FLOW)/9_5_eco_slew.odb
+eco-final-hold: $(FLOW)/9_7_eco_final_hold_2.odb
 finish: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -306,8 +307,23 @@ $(FLOW)/9_5_eco_slew.odb: $(FLOW)/9_4_eco_shift.odb $(STAMPS)/eco_slew.sha
 	$(call run_extract,9_4_eco_shift)
 	$(call run_stage,eco_slew)
 
-$(eval $(call content_stamp,finish,$(FLOW)/9_5_eco_slew.odb flow/finish.tcl flow/common.tcl))
-$(FLOW)/final.odb: $(FLOW)/9_5_eco_slew.odb $(STAMPS)/finish.sha
+# Hold at FF in mbist mode on the routed block's own extraction, with more
+# margin at the SRAM inputs, in two rounds: the second keeps the first's block
+# when it meets hold at every endpoint (flow/eco_final_hold.tcl).
+FINAL_HOLD_SCRIPTS = $(ICG_LIBS) flow/eco_extract.tcl flow/eco_final_hold.tcl flow/eco_common.tcl flow/common.tcl constraints/brayer_ilp_common.sdc $(SDC_FILES)
+
+$(eval $(call content_stamp,eco_final_hold_1,$(FLOW)/9_5_eco_slew.odb flow/eco_final_hold_1.tcl $(FINAL_HOLD_SCRIPTS)))
+$(FLOW)/9_6_eco_final_hold_1.odb: $(FLOW)/9_5_eco_slew.odb $(ICG_LIBS) $(STAMPS)/eco_final_hold_1.sha
+	$(call run_extract,9_5_eco_slew)
+	$(call run_eco_stage,eco_final_hold_1,final_hold_1)
+
+$(eval $(call content_stamp,eco_final_hold_2,$(FLOW)/9_6_eco_final_hold_1.odb flow/eco_final_hold_2.tcl $(FINAL_HOLD_SCRIPTS)))
+$(FLOW)/9_7_eco_final_hold_2.odb: $(FLOW)/9_6_eco_final_hold_1.odb $(ICG_LIBS) $(STAMPS)/eco_final_hold_2.sha
+	$(call run_extract,9_6_eco_final_hold_1)
+	$(call run_eco_stage,eco_final_hold_2,final_hold_2)
+
+$(eval $(call content_stamp,finish,$(FLOW)/9_7_eco_final_hold_2.odb flow/finish.tcl flow/common.tcl))
+$(FLOW)/final.odb: $(FLOW)/9_7_eco_final_hold_2.odb $(STAMPS)/finish.sha
 	$(call run_stage,finish)
 
 # ------------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 9_5_eco_slew
+load_stage 9_7_eco_final_hold_2
 
 # Half-site fillers are on the dont-use list, but the gaps need them.
 unset_dont_use {FILLERxp5*}
