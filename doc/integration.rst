@@ -9,7 +9,7 @@ Brayer-ILP integration notes
 1 Design
 ========
 
-Brayer-ILP is a flat ASAP7 block of 70,851 cells after routing (run r11) and
+Brayer-ILP is a flat ASAP7 block of 71,305 cells after routing (run r14) and
 12 SRAMs on a die of 244.296 x 304.290 um, fixed at the RTL freeze. It is
 timed at 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV, and hold is met at FF. The
 reconstruction stage connects on the west edge, the mode decision on the east
@@ -18,7 +18,7 @@ edge. No pin stands on the north edge. A 45 x 45 um keep-out at the north-east
 corner is left to the chip for the process monitor.
 
 The block draws its supply from bumps on a 50 um grid over an M8 and M9 mesh.
-Sign-off run r11 gave SIGNOFF PASS on the block alone, in the four modes func,
+Sign-off run r14 gave SIGNOFF PASS on the block alone, in the four modes func,
 mbist, shift and capture at SS, TT and FF. The port behaviour is given in the
 Brayer-ILP interface datasheet (``doc/interface.rst``), the register map in
 section 3 of the Brayer-ILP inter-layer predictor datasheet
@@ -190,7 +190,8 @@ their pins, so these pins carry no budget in func, mbist and capture.
 
 The block's clock tree is inside the block. Its mean latency to the port
 registers at SS was 345 ps in run r10, with every port register within 15.5 ps
-of the mean. Run r11 rebuilt the tree and did not measure that mean apart.
+of the mean. The tree has been built again since (runs r11 and r13), and that
+mean was not measured apart again.
 Its Liberty models hold its own latency in their arcs. For the
 budgets to hold as counted, the chip's clock reaches the ``clk`` pin about
 that latency ahead of the chip's registers on the other side.
@@ -319,7 +320,7 @@ current. Peak power is the power of the workload run (alternating intra and
 inter base MBs of noise, requests back to back from the first to the last),
 averaged from its first prediction beat to its last, with each SRAM taken as
 active at 2.5 mW for each 2048x39 bank and 1.5 mW for each other macro. Run
-r12 measured 55.07 mW on the workload (an estimate).
+r14 measured 54.76 mW on the workload (an estimate).
 
 The block's drop is measured from the bump feed points, each held at the
 supply. The drop of the chip's grid, bumps and package up to those points adds
@@ -327,18 +328,17 @@ to it, and the sum must stay within the limit. The block's drop and the
 share left to the chip at peak power are listed below.
 
 =====  ===============================  ========================================
-Rail   Block's drop at peak (run r12)   Left to the chip at the bumps, at peak
+Rail   Block's drop at peak (run r14)   Left to the chip at the bumps, at peak
 =====  ===============================  ========================================
-VSS    2.397%                           0.003%
-VDD    2.052%                           0.348%
+VSS    2.224%                           0.176%
+VDD    1.822%                           0.578%
 =====  ===============================  ========================================
 
 The worst drop of both rails lies in the 16.2 um channel between the two
-ping-pong SRAMs (``u_pingpong0`` and ``u_pingpong1``), at (130, 104) um, under
-the clock buffer ``clkbuf_1_0_0_clk_regs`` (``runs/r12_ir_vdd.png`` and
-``runs/r12_ir_vss.png``). On VSS it leaves the chip 0.003% of the supply, so
-the chip's grid, bumps and package must add no measurable drop to the VSS
-bumps over that channel at peak power.
+ping-pong SRAMs (``u_pingpong0`` and ``u_pingpong1``), at (141, 104) um, at
+the hold buffer ``hold7240`` (``runs/r14_ir_vdd.png`` and
+``runs/r14_ir_vss.png``). On VSS it leaves the chip 0.176% of the supply
+(1.2 mV of 0.7 V) at the VSS bumps over that channel at peak power.
 Both macros face the channel with their pins, so the cells that drive and
 capture their 256-bit words are dense there, and the macros on either side
 leave those cells only the part of the grid inside the channel.
@@ -357,14 +357,14 @@ location after placement. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, both on the south edge. Each ``scan_in`` and ``scan_out``
 passes through an AND with ``scan_en`` at its pin, so the pins are 0 outside
 shift. The flops are split into 16 upright strips of equal count, so the chain
-lengths differ by one at most, and run r12 stitched 662 or 663 of its 10,598
-flops a chain. SDFH has an inverted output only, so a chain inverts at every
-stage. The hold passes after placement put buffers into the shift paths, 839
-cells in run r12's ``final.odb`` against 32 at the stitch. ``make
+lengths differ by one at most, and release 1.4 stitches 655 or 656 of its
+10,485 flops a chain (run r14). SDFH has an inverted output only, so a chain inverts at every
+stage. The hold passes after placement put buffers into the shift paths, 677
+cells in run r14's ``final.odb`` against 32 at the stitch. ``make
 scan-sim-final`` traces every chain of ``final.odb`` from ``scan_in`` to
 ``scan_out``, holds its flops, order and inversions to the stitch, and shifts
-each chain in a simulation of that netlist. On run r12's ``final.odb`` every
-chain matched the stitch and shifted in 711 cycles.
+each chain in a simulation of that netlist. On run r14's ``final.odb`` every
+chain matched the stitch and shifted in 704 cycles.
 
 The test pins are set for each mode as listed below.
 
@@ -429,11 +429,11 @@ bump feed points. The items below are left to the chip:
 * The drop of the chip's grid, bumps and package, added to that of section
   5.3.
 * DRC, LVS and antenna checks with the block in the chip. The block's DRC
-  judged sampled windows of the die (155 of 775 in run r11) and not the 14
+  judged sampled windows of the die (155 of 775 in run r14) and not the 14
   rules that the platform's stock blocks break too. The antenna check did not
-  apply in run r11.
+  apply in run r14.
 * The process monitor in the keep-out and its wiring.
-* Scan fault coverage, which run r11 did not judge.
+* Scan fault coverage, which run r14 did not judge.
 
 The LEF abstract and the Liberty models are committed in ``views/``, and the
 sign-off run holds them to the views just built from the same database.
@@ -446,8 +446,9 @@ The SRAM macros are the platform's fakeram views, with typical timing only
 derate. The figures below rest on them and are estimates:
 
 * Setup at SS and hold at FF on the paths through an SRAM, among them the
-  BIST paths of mbist (the worst hold path through one, +5.0 ps in run r11).
+  BIST paths of mbist (the worst hold path of the block ends at one,
+  ``u_pingpong0`` wd_in[213], +4.0 ps in run r14).
 * The SRAM arcs of the timing models at SS, TT and FF.
-* The power on the workload (55.07 mW in run r12), with the assumed 2.5 mW and
+* The power on the workload (54.76 mW in run r14), with the assumed 2.5 mW and
   1.5 mW for the macros.
 * The static drop of section 5.3.

@@ -54,6 +54,8 @@ r12b   mbist hold ECO     stopped    (none)     (none)     (none)     (none)    
 r12    sign-off run       +18.0      (none)     +4.6 ps    (none)     0         72,255 cells    r12_release.rst
 r13    detail placement   -4.7       -0.01      (none)     (none)     (none)    62,734 logic    r13_release.rst
 r13    sign-off run       +6.5       (none)     -3.6 ps    (none)     0         71,074 cells    r13_release.rst
+r14    final hold ECO     (none)     (none)     +4.0 ps    (none)     0         231 hold        r14_release.rst
+r14    sign-off run       +6.9       (none)     +4.0 ps    (none)     0         71,305 cells    r14_release.rst
 =====  =================  =========  =========  =========  =========  ========  ==============  ========================
 
 WNS and TNS of r02 are at ideal clocks after placement, those of r03 after the
@@ -75,4 +77,7 @@ give sign-off's figures, before and after the slew stage; r07c is the run
 that passed. Run r08 rebuilt the flow from an empty folder; its first row
 gives the setup ECO's own figure at SS and the cells that the electrical and
 hold passes added (2 clock leaf buffers, 19 tie cells, 4 group buffers, 144
-and 186 hold buffers), its second row sign-off's figures.
+and 186 hold buffers), its second row sign-off's figures. The r14 ECO row
+gives the final hold pass's second round, on its first round's routed block
+with its own extraction (worst hold at FF in mbist mode), the router's
+violations and the cells that the first round added.
