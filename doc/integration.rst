@@ -358,10 +358,10 @@ location after placement. Chain k runs from ``scan_in[k]`` to
 passes through an AND with ``scan_en`` at its pin, so the pins are 0 outside
 shift. The flops are split into 16 upright strips of equal count, so the chain
 lengths differ by one at most, and release 1.4 stitches 655 or 656 of its
-10,485 flops a chain (run r14). SDFH has an inverted output only, so a chain inverts at every
-stage. The hold passes after placement put buffers into the shift paths, 677
-cells in run r14's ``final.odb`` against 32 at the stitch. ``make
-scan-sim-final`` traces every chain of ``final.odb`` from ``scan_in`` to
+10,485 flops a chain (run r14). SDFH has an inverted output only, so a chain
+inverts at every stage. The hold passes after placement put buffers into the
+shift paths, 677 cells in run r14's ``final.odb`` against 32 at the stitch.
+``make scan-sim-final`` traces every chain of ``final.odb`` from ``scan_in`` to
 ``scan_out``, holds its flops, order and inversions to the stitch, and shifts
 each chain in a simulation of that netlist. On run r14's ``final.odb`` every
 chain matched the stitch and shifted in 704 cycles.

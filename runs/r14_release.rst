@@ -16,7 +16,9 @@ r13. The flow of 38fdfce adds two stages between the slew stage and finish
 ``make gds THREADS=8`` ran only the new stages, finish and the GDS, since no
 earlier stage's inputs had changed in content. Then came ``make views-commit``,
 ``make signoff-scripts``, the sign-off run with ``--record``, ``make ir-maps
-RUN=r14`` and the release run. No RTL, constraint or test changed.
+RUN=r14`` and the release run. No RTL, constraint or test changed. A build of
+the same commit from an empty folder was started beside the sign-off runs; it
+is in section 6.
 
 2 The miss and its cause
 ========================
@@ -144,7 +146,12 @@ Cells on the shift paths     650             677
 5 Release run
 =============
 
-Not yet run.
+The release run, ``signoff run signoff/brayer_ilp.toml --release -j 8 --out
+build/signoff/release`` on the same database and views after the record was
+committed (34 minutes), compared the figures with the record and ended with::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS brayer_ilp: 30 passed; not applicable: frozen, antenna, levels, faults
 
 6 Not run or not checked
 ========================
