@@ -97,7 +97,8 @@ SLVT 4,338 of 71,305 cells. The four-state check passed with 816 edges. The
 16 chains of 655 or 656 of 10,485 flops traced as stitched, with 677 cells on
 the shift paths against 32 at the stitch, and shifted in 704 cycles. The
 negative tests failed where they must, and the bump feed points matched the
-grid.
+grid. ``make census`` passed: no flop has a tied D or SI input, and of the
+hold buffers 1,077 drive SRAM inputs and 3,254 other pins.
 
 ``signoff run signoff/brayer_ilp.toml --record -j 15`` on the final database,
 with the views of ``make views-commit`` in place, took 32 minutes and ended
@@ -158,7 +159,6 @@ committed (34 minutes), compared the figures with the record and ended with::
 
 * The new stages read mbist mode only. Shift, func and capture hold on the
   final block were read by sign-off alone.
-* ``make census`` was not run on this database.
 * The bank 4 enable buffer that the mbist pass of ``eco_hold.tcl`` adds (run
   r12) is still in the flow. The new stages cover every SRAM input, so it may
   no longer be needed, but taking it out rebuilds every ECO stage, and that
