@@ -17,8 +17,7 @@ r13. The flow of 38fdfce adds two stages between the slew stage and finish
 earlier stage's inputs had changed in content. Then came ``make views-commit``,
 ``make signoff-scripts``, the sign-off run with ``--record``, ``make ir-maps
 RUN=r14`` and the release run. No RTL, constraint or test changed. A build of
-the same commit from an empty folder was started beside the sign-off runs; it
-is in section 6.
+the same commit from an empty folder gave the same database (section 6).
 
 2 The miss and its cause
 ========================
@@ -154,7 +153,22 @@ committed (34 minutes), compared the figures with the record and ended with::
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS brayer_ilp: 30 passed; not applicable: frozen, antenna, levels, faults
 
-6 Not run or not checked
+6 Build from an empty folder
+============================
+
+A fresh clone of 11f7692 (the flow of 38fdfce and the views), with an empty
+build folder, ran ``make gds THREADS=8``. Its first detailed route was killed
+by the kernel for lack of memory beside the release run, and ``make gds`` went
+on from the saved global route. It repeated r13 and r14 stage by stage: the
+same detailed route (415,498 um, 702,407 vias), the same DRT-1231 stop of the
+shift pass on ``u_line_buffer.entry_valid[2]`` D and a clean second attempt,
+and in the final hold pass the same round 1 log and +3.98 ps in round 2. Its
+``final.def`` and ``final.v`` are equal byte for byte to those of the signed-off
+database, and KLayout's ``strmcmp`` found the two ``final.gds`` files equal.
+The synthesized netlists differ only in the source paths of their ``src``
+attributes.
+
+7 Not run or not checked
 ========================
 
 * The new stages read mbist mode only. Shift, func and capture hold on the
