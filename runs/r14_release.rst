@@ -17,7 +17,7 @@ r13. The flow of 38fdfce adds two stages between the slew stage and finish
 earlier stage's inputs had changed in content. Then came ``make views-commit``,
 ``make signoff-scripts``, the sign-off run with ``--record``, ``make ir-maps
 RUN=r14`` and the release run. No RTL, constraint or test changed. A build of
-the same commit from an empty folder gave the same database (section 6).
+commit 11f7692 from an empty folder gave the same database (section 6).
 
 2 The miss and its cause
 ========================
@@ -162,7 +162,8 @@ by the kernel for lack of memory beside the release run, and ``make gds`` went
 on from the saved global route. It repeated r13 and r14 stage by stage: the
 same detailed route (415,498 um, 702,407 vias), the same DRT-1231 stop of the
 shift pass on ``u_line_buffer.entry_valid[2]`` D and a clean second attempt,
-and in the final hold pass the same round 1 log and +3.98 ps in round 2. Its
+and in the final hold pass the same first 40 lines of round 1's log (the
+figures before the repair and its iteration table) and +3.98 ps in round 2. Its
 ``final.def`` and ``final.v`` are equal byte for byte to those of the signed-off
 database, and KLayout's ``strmcmp`` found the two ``final.gds`` files equal.
 The synthesized netlists differ only in the source paths of their ``src``
