@@ -62,6 +62,12 @@ def one_inter_a_row(rng, config):
 # Cases
 # ----------------------------------------------------------------------------
 
+def inter_bottom_row(config):
+    # random rows above a bottom row of inter MBs, whose residual reaches the
+    # lines past the base picture at an odd ratio-1.5 height
+    return lambda rng, row, column: rng.randrange(2) if row < config.base_height - 1 else 0
+
+
 def case_pictures(name, rng):
     if name == "ratio2":
         return [noise_picture(rng, model.Config(0, 6, 2, 4), random_intra)]
@@ -83,10 +89,13 @@ def case_pictures(name, rng):
         return [noise_picture(rng, model.Config(1, 120, 8, 12), random_intra)]
     if name == "positions":
         return [noise_picture(rng, model.Config(1, 2, 1, 2), lambda rng, row, column: 1)]
+    if name == "bottom15":
+        config = model.Config(1, 4, 3, 5)
+        return [noise_picture(rng, config, inter_bottom_row(config))]
     raise ValueError(name)
 
 
-CASES = ("ratio2", "ratio15", "workload", "minrate", "pictures", "intra15", "positions")
+CASES = ("ratio2", "ratio15", "workload", "minrate", "pictures", "intra15", "positions", "bottom15")
 
 # Cases too large to keep (minrate2 about 66 MB, wide15 about 5 MB), written
 # into the build folder by their targets
@@ -95,7 +104,7 @@ LARGE_CASES = ("minrate2", "wide15")
 # Each case seeds its own generator from its place in this list, so a new
 # case goes at the end and the others keep their content.
 SEED_ORDER = ("ratio2", "ratio15", "workload", "minrate", "pictures", "intra15", "minrate2", "positions",
-              "wide15")
+              "wide15", "bottom15")
 
 
 # ----------------------------------------------------------------------------

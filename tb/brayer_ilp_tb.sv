@@ -1107,7 +1107,8 @@ module brayer_ilp_tb #(
   endtask
 
   // Positions on the two-MB picture first, so that a position fault is
-  // reported on it
+  // reported on it. Then the odd-height picture, whose last enhancement row
+  // has residual lines below the base picture, held to its last base line.
   task automatic test_ratio15();
     real period;
     run_plain("positions");
@@ -1121,6 +1122,9 @@ module brayer_ilp_tb #(
     $display("FIGURE mb_cycles %0.2f", period);
     $display("FIGURE lanes %0d", lanes);
     check_mb_rate(period);
+
+    next_case("bottom15");
+    wait_stream_done();
   endtask
 
   // Requests back to back from the first to the last, so that the run's
