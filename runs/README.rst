@@ -56,6 +56,7 @@ r13    detail placement   -4.7       -0.01      (none)     (none)     (none)    
 r13    sign-off run       +6.5       (none)     -3.6 ps    (none)     0         71,074 cells    r13_release.rst
 r14    final hold ECO     (none)     (none)     +4.0 ps    (none)     0         231 hold        r14_release.rst
 r14    sign-off run       +6.9       (none)     +4.0 ps    (none)     0         71,305 cells    r14_release.rst
+r15    release run        +6.9       (none)     +4.0 ps    (none)     0         71,305 cells    r15_bench.rst
 =====  =================  =========  =========  =========  =========  ========  ==============  ========================
 
 WNS and TNS of r02 are at ideal clocks after placement, those of r03 after the
@@ -80,4 +81,6 @@ hold passes added (2 clock leaf buffers, 19 tie cells, 4 group buffers, 144
 and 186 hold buffers), its second row sign-off's figures. The r14 ECO row
 gives the final hold pass's second round, on its first round's routed block
 with its own extraction (worst hold at FF in mbist mode), the router's
-violations and the cells that the first round added.
+violations and the cells that the first round added. Run r15 built r14's
+database again from an empty folder and gives the figures of its release run,
+with the bench's case ``bottom15``.
