@@ -46,10 +46,10 @@ the same final hold rounds::
 ``make views-commit`` left ``views/`` unchanged: the LEF and the three
 Liberty models are equal byte for byte to r14's. The routed picture below is
 equal byte for byte to ``r14_routed.png``. The stages from synthesis to the
-GDS took 186 minutes, with ``.ci/run`` beside the detailed route. The longest were
-the detailed route (2,203 s), the electrical pass (1,663 s), the shift pass's
-second attempt (1,907 s) and final hold round 1 (1,935 s), from the build's
-``logs/times.txt``.
+GDS took 186 minutes, with ``.ci/run`` beside the detailed route. The
+longest were the detailed route (2,203 s), the electrical pass (1,663 s), the
+shift pass's second attempt (1,907 s) and final hold round 1 (1,935 s), from
+the build's ``logs/times.txt``.
 
 .. image:: r15_routed.png
    :width: 300
@@ -69,9 +69,10 @@ build/signoff/release`` took 47 minutes and ended with::
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS brayer_ilp: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Its figures equal r14's: setup +6.922 ps at SS, hold +3.977 ps at FF, cell
-area 9,861.3 um2, wire 416,340 um, 54.763 mW, and drops of 2.2243% on VSS and
-1.8221% on VDD at ``hold7240``. The gate-level runs of ``test=ratio15``, which
+Its figures, from its report, are setup +6.922 ps at SS, hold +3.977 ps at
+FF, 71,305 placed cells, cell area 9,861.3 um2, wire 416,338 um, 54.763 mW,
+and drops of 2.2243% on VSS and 1.8221% on VDD at ``hold7240``. They are
+r14's to the digits that r14's record gives. The gate-level runs of ``test=ratio15``, which
 now include ``bottom15``, passed on the synthesized and the final netlists
 from all four start states. The mutant check caught 27 of 30 mutants in all
 and 18 of 20 control mutants; the survivors are 3, 6, 15, 92 and 95, as in r14.
